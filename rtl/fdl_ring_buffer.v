@@ -1,0 +1,369 @@
+// ---------------------------------------------------------------------------
+// fdl_ring_buffer.v : incident wave memories, reads and write walker
+// ---------------------------------------------------------------------------
+module fdl_ring_buffer (
+  input          clk,
+  input          rst,
+  input          scan_en,
+  input          clearing,
+  input  [7:0]   clear_address,
+
+  input          ring_read,
+  input  [1:0]   ring_read_macro,
+  input  [7:0]   ring_read_address,
+  input  [1:0]   ring_read_position,
+  input          ring_read_second,
+  input          ring_read_end,
+  input          ring_read_group,
+  input  [11:0]  ring_read_frac,
+
+  output         interp_valid,
+  output [71:0]  interp_w0,
+  output [71:0]  interp_w1,
+  output [11:0]  interp_frac,
+  output         input_end,
+  output         input_group,
+
+  input          line_start,
+  input          ring_flush,
+  output         ring_idle,
+
+  input          wave_valid,
+  input  [3:0]   wave_slot,
+  input  [6:0]   wave_ts,
+  input          wave_final,
+  input  [71:0]  wave_data
+);
+
+  function automatic [2:0] slot_group;
+    input [3:0] slot;
+    begin
+      case (slot)
+        4'd0, 4'd1, 4'd2:    slot_group = 3'd0;
+        4'd3, 4'd4, 4'd5:    slot_group = 3'd1;
+        4'd6, 4'd7, 4'd8:    slot_group = 3'd2;
+        4'd9, 4'd10, 4'd11:  slot_group = 3'd3;
+        4'd12, 4'd13, 4'd14: slot_group = 3'd4;
+        default:             slot_group = 3'd5;
+      endcase
+    end
+  endfunction
+
+  function automatic [1:0] slot_position;
+    input [3:0] slot;
+    begin
+      case (slot)
+        4'd0, 4'd3, 4'd6, 4'd9, 4'd12, 4'd15: slot_position = 2'd0;
+        4'd1, 4'd4, 4'd7, 4'd10, 4'd13:       slot_position = 2'd1;
+        default:                              slot_position = 2'd2;
+      endcase
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Write walker
+  // ---------------------------------------------------------------------------
+  // Waves arrive in slot order. A word group is complete once a wave of a
+  // later group arrives or the timestep is finished (its last active line
+  // done, or a line of a new timestep waiting). Groups without data are
+  // written as zero. Reads have the macro first, and the schedule keeps them
+  // off the two cycles in which a line's waves arrive, so the write register
+  // is always free when the assembly register must move into it.
+  reg         active_q;
+  reg         finishing_q;
+  reg [6:0]   ts_q;
+  reg [5:0]   committed_q;
+  reg [1:0]   in_flight_q;
+  reg         assembly_valid_q;
+  reg [2:0]   assembly_group_q;
+  reg         write_valid_q;
+  reg         write_zero_q;
+  reg [2:0]   write_group_q;
+  reg [215:0] write_data_q;
+  wire [71:0] assembly_slot [0:2];
+
+  wire [2:0] wave_group    = slot_group(wave_slot);
+  wire [1:0] wave_position = slot_position(wave_slot);
+  wire [1:0] write_macro   = (write_group_q >= 3'd3) ? write_group_q[1:0] - 2'd3 : write_group_q[1:0];
+  wire       write_half    = (write_group_q >= 3'd3);
+  wire       write_blocked = ring_read & (ring_read_macro == write_macro);
+  wire       write_now     = write_valid_q & ~write_blocked & ~clearing;
+  wire       write_free    = ~write_valid_q | write_now;
+
+  wire wave_start = wave_valid & (~active_q | ~assembly_valid_q);
+  wire wave_join  = wave_valid & active_q & assembly_valid_q & (wave_group == assembly_group_q);
+  wire wave_move  = wave_valid & active_q & assembly_valid_q & (wave_group != assembly_group_q);
+
+  // Zero groups ready to write
+  reg [5:0] eligible;
+  reg [2:0] zero_group;
+  reg       zero_found;
+  integer   group;
+
+  always @(*) begin
+    zero_group = 3'd0;
+    zero_found = 1'b0;
+    for (group = 0; group < 6; group = group + 1) begin
+      if (assembly_valid_q) begin
+        eligible[group] = ~committed_q[group] & ((group < assembly_group_q) | (finishing_q & (group > assembly_group_q)));
+      end else begin
+        eligible[group] = ~committed_q[group] & finishing_q;
+      end
+    end
+    for (group = 5; group >= 0; group = group - 1) begin
+      if (eligible[group]) begin
+        zero_group = group[2:0];
+        zero_found = 1'b1;
+      end
+    end
+  end
+
+  wire commit_zero     = active_q & ~wave_valid & write_free & zero_found;
+  wire commit_assembly = wave_move | (active_q & ~wave_valid & write_free & ~zero_found & finishing_q & assembly_valid_q);
+  wire all_committed   = (committed_q == 6'b111111);
+  wire flush_start     = ring_flush & active_q & (in_flight_q == 2'd0);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      active_q         <= 1'b0;
+      finishing_q      <= 1'b0;
+      ts_q             <= 7'd0;
+      committed_q      <= 6'd0;
+      in_flight_q      <= 2'd0;
+      assembly_valid_q <= 1'b0;
+      assembly_group_q <= 3'd0;
+      write_valid_q    <= 1'b0;
+      write_zero_q     <= 1'b0;
+      write_group_q    <= 3'd0;
+    end else begin
+      in_flight_q <= in_flight_q + {1'b0, line_start} - {1'b0, wave_valid & wave_slot[0]};
+
+      if (write_now) begin
+        write_valid_q <= 1'b0;
+      end
+
+      if (wave_start & ~active_q) begin
+        active_q    <= 1'b1;
+        ts_q        <= wave_ts;
+        committed_q <= 6'd0;
+      end
+
+      if (wave_start | wave_move) begin
+        assembly_valid_q <= 1'b1;
+        assembly_group_q <= wave_group;
+      end
+
+      if (commit_assembly) begin
+        write_valid_q                  <= 1'b1;
+        write_zero_q                   <= 1'b0;
+        write_group_q                  <= assembly_group_q;
+        committed_q[assembly_group_q]  <= 1'b1;
+        if (~wave_move) begin
+          assembly_valid_q <= 1'b0;
+        end
+      end else if (commit_zero) begin
+        write_valid_q           <= 1'b1;
+        write_zero_q            <= 1'b1;
+        write_group_q           <= zero_group;
+        committed_q[zero_group] <= 1'b1;
+      end
+
+      if (active_q & finishing_q & all_committed & ~assembly_valid_q & ~write_valid_q) begin
+        active_q    <= 1'b0;
+        finishing_q <= 1'b0;
+      end else if ((wave_valid & wave_final) | flush_start) begin
+        finishing_q <= 1'b1;
+      end
+    end
+  end
+
+  assign ring_idle = ~active_q & ~write_valid_q & (in_flight_q == 2'd0);
+
+  // Assembly register, one gate per slot position
+  genvar position;
+  generate
+    for (position = 0; position < 3; position = position + 1) begin : g_assembly
+      wire       here   = (wave_position == position);
+      wire       enable = (wave_start | wave_move) | (wave_join & here);
+      wire       gclk;
+      reg [71:0] slot_q;
+
+      fdl_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (enable),
+        .scan_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      always @(posedge gclk) begin
+        slot_q <= here ? wave_data : 72'd0;
+      end
+
+      assign assembly_slot[position] = slot_q;
+    end
+  endgenerate
+
+  // Write register
+  wire write_gclk;
+
+  fdl_clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (commit_assembly),
+    .scan_en (scan_en),
+    .gclk    (write_gclk)
+  );
+
+  always @(posedge write_gclk) begin
+    write_data_q <= {assembly_slot[2], assembly_slot[1], assembly_slot[0]};
+  end
+
+  wire [255:0] write_word = write_zero_q ? 256'd0 : {40'd0, write_data_q};
+
+  // ---------------------------------------------------------------------------
+  // Ring memories
+  // ---------------------------------------------------------------------------
+  wire [255:0] read_data [0:2];
+  wire [2:0]   read_here;
+  wire [2:0]   write_here;
+  wire [2:0]   enable;
+  wire [7:0]   address    [0:2];
+
+  genvar macro;
+  generate
+    for (macro = 0; macro < 3; macro = macro + 1) begin : g_port
+      assign read_here[macro]  = ring_read & (ring_read_macro == macro);
+      assign write_here[macro] = write_now & (write_macro == macro);
+      assign enable[macro]     = clearing | read_here[macro] | write_here[macro];
+      assign address[macro]    = clearing ? clear_address : (read_here[macro] ? ring_read_address : {write_half, ts_q});
+    end
+  endgenerate
+
+  wire [255:0] fill_word = clearing ? 256'd0 : write_word;
+
+  fdl_sram_256x256 ring_ram_0 (
+    .clk        (clk),
+    .enable     (enable[0]),
+    .write      (clearing | write_here[0]),
+    .address    (address[0]),
+    .write_data (fill_word),
+    .read_data  (read_data[0])
+  );
+
+  fdl_sram_256x256 ring_ram_1 (
+    .clk        (clk),
+    .enable     (enable[1]),
+    .write      (clearing | write_here[1]),
+    .address    (address[1]),
+    .write_data (fill_word),
+    .read_data  (read_data[1])
+  );
+
+  fdl_sram_256x256 ring_ram_2 (
+    .clk        (clk),
+    .enable     (enable[2]),
+    .write      (clearing | write_here[2]),
+    .address    (address[2]),
+    .write_data (fill_word),
+    .read_data  (read_data[2])
+  );
+
+  // ---------------------------------------------------------------------------
+  // Reads to the interpolator
+  // ---------------------------------------------------------------------------
+  // One capture register beside the macros, then w0 and w1 across the block.
+  reg        read_d1_q;
+  reg        read_d2_q;
+  reg        read_d3_q;
+  reg [1:0]  macro_d1_q;
+  reg [1:0]  position_d1_q;
+  reg        second_d1_q;
+  reg        second_d2_q;
+  reg [11:0] frac_d1_q;
+  reg [11:0] frac_d2_q;
+  reg [11:0] frac_d3_q;
+  reg [1:0]  tag_d1_q;
+  reg [1:0]  tag_d2_q;
+  reg [1:0]  tag_d3_q;
+  reg [1:0]  tag_d4_q;
+  reg [1:0]  tag_d5_q;
+  reg [1:0]  tag_d6_q;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      read_d1_q <= 1'b0;
+      read_d2_q <= 1'b0;
+      read_d3_q <= 1'b0;
+    end else begin
+      read_d1_q <= ring_read;
+      read_d2_q <= read_d1_q;
+      read_d3_q <= read_d2_q & second_d2_q;
+    end
+  end
+
+  always @(posedge clk) begin
+    macro_d1_q    <= ring_read_macro;
+    position_d1_q <= ring_read_position;
+    second_d1_q   <= ring_read_second;
+    second_d2_q   <= second_d1_q;
+    frac_d1_q     <= ring_read_frac;
+    frac_d2_q     <= frac_d1_q;
+    frac_d3_q     <= frac_d2_q;
+    tag_d1_q      <= {ring_read_group, ring_read_end};
+    tag_d2_q      <= tag_d1_q;
+    tag_d3_q      <= tag_d2_q;
+    tag_d4_q      <= tag_d3_q;
+    tag_d5_q      <= tag_d4_q;
+    tag_d6_q      <= tag_d5_q;
+  end
+
+  reg [71:0] capture_q;
+  reg [71:0] w0_q;
+  reg [71:0] w1_q;
+  wire       capture_gclk;
+  wire       w0_gclk;
+  wire       w1_gclk;
+  wire [255:0] read_word = read_data[macro_d1_q];
+
+  fdl_clock_gate u_capture_gate (
+    .clk     (clk),
+    .enable  (read_d1_q),
+    .scan_en (scan_en),
+    .gclk    (capture_gclk)
+  );
+
+  always @(posedge capture_gclk) begin
+    capture_q <= read_word[72*position_d1_q +: 72];
+  end
+
+  fdl_clock_gate u_w0_gate (
+    .clk     (clk),
+    .enable  (read_d2_q & ~second_d2_q),
+    .scan_en (scan_en),
+    .gclk    (w0_gclk)
+  );
+
+  always @(posedge w0_gclk) begin
+    w0_q <= capture_q;
+  end
+
+  fdl_clock_gate u_w1_gate (
+    .clk     (clk),
+    .enable  (read_d2_q & second_d2_q),
+    .scan_en (scan_en),
+    .gclk    (w1_gclk)
+  );
+
+  always @(posedge w1_gclk) begin
+    w1_q <= capture_q;
+  end
+
+  assign interp_valid = read_d3_q;
+  assign interp_w0    = w0_q;
+  assign interp_w1    = w1_q;
+  assign interp_frac  = frac_d3_q;
+
+  // Interpolator latency is three cycles
+  assign input_end   = tag_d6_q[0];
+  assign input_group = tag_d6_q[1];
+
+endmodule
