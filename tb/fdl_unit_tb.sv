@@ -524,14 +524,24 @@ module fdl_unit_tb;
     hist_ready_percent = 60;
     stall_percent      = 1;
     stall_max          = 600;
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < 4; k++) begin
       stimulus.offer_timestep();
+      stimulus.offer_read(ADDR_ACTIVE_NOW);
+      stimulus.offer_read(12'(29*k + stimulus.rand_range(0, 28)));
+    end
     send_all();
     stall_until = cycle + 500;
+
+    // reads against a full history queue
+    for (int line = 0; line < 8; line++)
+      stimulus.offer_read(ADDR_LINE0 + 12'(line));
     drain();
   endtask
 
   task automatic test_extremes();
+    longint     values [7];
+    bit [143:0] payload;
+
     // line 0 sane, group 0 at D = 1 and f = 4095, group 1 at D = 126 and f = 0
     stimulus.offer_coefficients(0, STYLE_SANE, 16);
     stimulus.offer_line_register(0, 16, 1, 4095, 126, 0);
@@ -566,6 +576,31 @@ module fdl_unit_tb;
         stimulus.offer_sample(tag, (tag < 2) ? 16 : 24, (tag < 2) ? 13 : 24);
       if (k == 128)
         stimulus.offer_line_register(0, 16, 126, 4095, 1, 0);
+    end
+
+    // Line 5 with zero pole factors at a shift of 1 and only R(0)[0][0] = 2
+    // and R(0)[0][1] = 1, so that end 0 with va = 2^23 - 1 and vb = 1 has
+    // A = 2^24 - 1. Its phase a current rounds that tie up to 2^23 and must
+    // saturate to 2^23 - 1.
+    for (int w = 0; w < 29; w++) begin
+      foreach (values[k])
+        values[k] = 0;
+      if (w == 0) begin
+        values[1] = 2;
+        values[2] = 1;
+      end
+      stimulus.offer_write(12'(29*5 + w), stimulus.coef_payload(values));
+    end
+    stimulus.offer_line_register(5, 1, 1, 0, 1, 0);
+    for (int tag = 0; tag < 16; tag++) begin
+      if (tag == 10) begin
+        payload         = stimulus.sample_payload(16, 13);
+        payload[23:0]   = 24'h7FFFFF;
+        payload[47:24]  = 24'h000001;
+        stimulus.offer(stimulus.sample_beat(tag, payload));
+      end else begin
+        stimulus.offer_sample(tag);
+      end
     end
     drain();
   endtask

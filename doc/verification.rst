@@ -1,0 +1,271 @@
+===========================
+Yellowtail-FDL Verification
+===========================
+
+1 Testbench
+===========
+
+1.1 Structure
+-------------
+
+``fdl_unit`` is verified at its ports by one self-checking testbench, written from the Yellowtail-FDL Interface
+Specification alone. It runs under Verilator through ``signoff``, which builds it once
+and starts it once for each run of section 2. Three files make it up.
+
+=========================  ================================================================================
+File                       Content
+=========================  ================================================================================
+``tb/fdl_model.sv``        bit-exact reference model of the interface specification, used as the scoreboard
+``tb/fdl_stimulus.sv``     beat encoders, coefficient and register styles, and the queue of offered beats
+``tb/fdl_unit_tb.sv``      the design, the cycle process with its checks, and the ten test programs
+=========================  ================================================================================
+
+The model takes every accepted sample-stream beat in stream order and applies sections 3, 5, 8 and 9 of the interface
+specification to it. It keeps the coefficient memory through a reset and clears the ring buffers, states and registers, as
+section 6 requires. Each history beat and read response that it produces is queued with the cycle of the beat that caused
+it. The model also stops the run when a line uses, or a read returns, a coefficient word that was never written, because
+that content is unknown after power-up.
+
+The stimulus class keeps its own xorshift generator, so a run repeats exactly under any simulator seed, which the mutant
+and gate-level runs rely on. Header and payload bits that a beat does not use carry random data. Coefficients come in four
+styles: sane (pole factors between 0.5 and 0.999 and residues below 1/32 at the line's shift), extreme (full-scale values),
+random, and unity pole factors.
+
+1.2 Checks
+----------
+
+Inputs change 0.2 period after the rising edge of ``clk`` and outputs are judged 0.8 period after it. The checks below are
+made in every cycle of every run.
+
+================================  ==================================================================================
+Check                             Rule
+================================  ==================================================================================
+reset gating                      ``smp_ready`` and ``hist_valid`` low from the first cycle of a reset to the end of
+                                  the clear, and ``smp_ready`` first high exactly 258 cycles after ``rst_n`` rises
+history beats                     each beat equals the head of the expected queue, bit for bit, and an untaken beat
+                                  keeps ``hist_valid`` high and ``hist_data`` unchanged
+history stall                     no sample beat is accepted more than 300 cycles into a history stall (runs with
+                                  random stalls)
+broadcast                         ``bcast_out_valid`` equals ``bcast_in_valid`` of two cycles before, and
+                                  ``bcast_out_data`` its data while valid
+watchdog                          3,000 cycles without a transferred beat while work is waiting, or 20,000 cycles
+                                  in all (40,000 for the workload), fail the run
+end of run                        at least one history beat was checked, and the last line is ``BENCH PASS``
+================================  ==================================================================================
+
+2 Runs
+======
+
+The ten runs of the bench are listed below with the sections of the interface specification and the findings of the
+Yellowtail-FDL Design Review that they cover. Section 7 (broadcast) is checked in every run. Every run starts with a
+power-up reset of eight cycles and waits for the clear.
+
+==========================  ===================================================================  ==============  ==========
+Run                         Stimulus                                                             Sections        Findings
+==========================  ===================================================================  ==============  ==========
+``+test=workload``          21 timesteps of all eight lines, 16 beats released at the start of   3.2, 4, 8, 9,   R3, R6, S1
+                            each 1,000-cycle timestep, broadcast in every cycle, prints the      11
+                            two figures of section 3
+``+test=reset +pulse=1``    one-cycle reset while a 200-cycle history stall holds queued beats,  3.4, 4, 6       R1, S3
+                            then configuration beats offered from the first reset cycle
+                            through the clear, and three timesteps with one line left at its
+                            reset values
+``+test=reset +pulse=2``    two-cycle reset while a register read waits behind a line in         3.3, 6          R1
+                            progress, then as above
+``+test=reset +pulse=5``    five-cycle reset 100 to 500 cycles after the sixteenth line, then    6               R1
+                            as above
+``+test=sparse``            active masks 0x05 and 0x7F, over 120 timesteps without a processed   3.2, 9          R2
+                            line, delays of 1 to 4 and 120 to 126 that read across that span,
+                            then line 7 alone
+``+test=bcast_reset``       broadcast valid in half the cycles through a 20-cycle reset while    6, 7            R5
+                            lines 0 and 1 are processed
+``+test=config``            every coefficient word written (about half through the 0x1xx         3.3, 5, 10      R9, S2
+                            alias) and read back in both halves, register limits, ten unlisted
+                            addresses, then coefficient writes and reads between and right
+                            after the beats of each line, with ``LINE4`` and ``ACTIVE``
+                            rewritten inside a timestep
+``+test=backpressure``      ``smp_valid`` idle in 30% of cycles, ``hist_ready`` high in 60%,     2, 3.4, 4, 10   none
+                            history stalls of up to 600 cycles, reads between timesteps and
+                            eight reads against a full history queue during a 500-cycle stall
+``+test=extremes``          D = 1 with f = 4095 and D = 126 with f = 0, 122 timesteps with a     8, 9            S1
+                            lone even beat, extreme and random coefficients at shifts from 0
+                            to 31, full-scale samples, a delay rewritten mid-run, and an
+                            admittance sum of 2^24 - 1 at a shift of 1 whose current rounds a
+                            tie up to 2^23 and saturates
+``+test=stream``            an odd tag first, tags out of order, unpaired and repeated tags,     3.2, 3.3, 10    S2, S3
+                            reserved beats, a coefficient write inside a pair, ``ACTIVE``
+                            written between the beats of a line, line 7 rewritten right after
+                            its beats
+==========================  ===================================================================  ==============  ==========
+
+The reads against a full history queue and the tie at the output saturation were added after the coverage run of
+section 3.2 showed both paths unreached. Each was then shown to catch a fault that the earlier ten runs passed. A read
+response that leaves the configuration unit without waiting for queue room fails ``+test=backpressure`` (history beat 16
+is lost), and an output stage that drops the saturation after rounding fails ``+test=extremes`` (``0x800000`` seen for
+``0x7FFFFF``). Both faults were planted in a scratch copy of the RTL only.
+
+3 Results
+=========
+
+3.1 Figures
+-----------
+
+The figures below come from ``signoff run signoff/fdl_unit.toml --only design,bench,mutants`` (signoff 1.6d) on the RTL of
+commit ``c9aebd7`` and the testbench of this revision. All ten runs give ``BENCH PASS``.
+
+=============================  ==========  ==========  ==========================================
+Figure                         Limit       Measured    Source
+=============================  ==========  ==========  ==========================================
+``lines_per_timestep``         8           8           ``+test=workload``, timesteps 1 to 20
+``line_latency_cycles``        112         105         ``+test=workload``, largest over 168 lines
+RTL simulation time, all runs  40 s        1.3 s       Verilator, one thread
+=============================  ==========  ==========  ==========================================
+
+The runs simulate between 1,500 cycles (``+test=bcast_reset``) and 22,375 cycles (``+test=workload``).
+
+3.2 Coverage
+------------
+
+``signoff run signoff/fdl_unit.toml --only design,bench,coverage`` over all ten runs gives the results below, with no
+exclusion.
+
+==========  ============  ==========  =====================================
+Measure     Covered       Percent     Not covered
+==========  ============  ==========  =====================================
+lines       806 of 807    99.9        ``rtl/fdl_sequencer.v:93``
+branches    327 of 328    99.7        ``rtl/fdl_sequencer.v:93`` (case)
+==========  ============  ==========  =====================================
+
+Line 93 is the item for pole 0 of the function ``factor_word``, which no input can reach. The sequencer calls the function
+for a factor word only at steps 7 and later, so for poles 1 to 19, and reads word 0 of a line at the take itself.
+
+3.3 Mutants
+-----------
+
+The mutant check of the same run draws 30 mutants over all modules and 20 in control logic. Its results are given below.
+
+=========  ======  ========  ==========  ========  =========  =======
+Draw       Bar     Caught    Survived    Percent   Proved     Set
+                                                   equal      aside
+=========  ======  ========  ==========  ========  =========  =======
+all        26      27        3           90        2          2
+control    14      19        1           95        0          0
+=========  ======  ========  ==========  ========  =========  =======
+
+Mutants 4 and 21 (an add inside ``mod3_add`` of the coefficient stage) were proved to change no output. Mutants 16 and 29
+were set aside by the rule for RAM pins and redrawn. ``+test=bcast_reset`` is the run that caught 40 of the 46 caught
+mutants. The four survivors are explained in section 5. The same draw and verdicts were given by the testbench before
+the two additions of section 2.
+
+4 Four-State Reset Check
+========================
+
+Verilator has two states, so the bench cannot show an unknown value. ``tests/xcheck_tb.v`` is a short bench of its own
+for Icarus Verilog that drives every input of ``fdl_unit`` to a known value from time zero and holds ``rst_n`` low for
+four cycles. From cycle 3, the first edge at which the internal reset acts, it fails in the first cycle in which any of
+the values below is unknown (x or z).
+
+- ``smp_ready``, ``hist_valid`` and ``bcast_out_valid``
+- ``hist_data`` while ``hist_valid`` is high
+- the latched enable of any ``ICGx1_ASAP7_75t_L`` clock gate at a rising edge of ``clk``
+
+The last check is made by the bench's own clock gate model (``tests/models/icgx1_asap7_75t_l.v``), because Icarus takes a
+change from 0 to x as a rising edge and would otherwise clock the registers behind an unknown enable. The kit's fakeram
+models are copied under ``build/`` at run time with two changes: a write replaces the word instead of ORing into it, so
+the memory clear reaches words that start unknown, and the specify block, which Icarus cannot parse, is removed. The
+register file uses ``models/fakeregfile_128x64.v``. A warning of a kit RAM model about an unknown enable or address in a
+judged cycle also fails the check.
+
+After the clear the bench writes the coefficients of lines 0 and 1, their line registers and ``ACTIVE``, reads back
+``ACTIVE``, ``LINE1`` and both halves of one coefficient word, and sends three timesteps of both lines with an inactive
+pair, a reserved beat and a read between them. It resets the unit for two cycles while the fourth timestep is in progress
+and sends one more timestep after the clear. ``hist_ready`` is low in a quarter of the cycles, and ``smp_valid`` is low in
+an eighth of the cycles in which a beat waits. The design under test is given by ``XCHECK_FILES`` and its models by
+``XCHECK_MODELS``, so that the same bench can run on a netlist. Its results are given below.
+
+=============================  ============================================================================
+Target                         Result on the RTL of commit ``c9aebd7``
+=============================  ============================================================================
+``make xcheck``                pass, 1,832 cycles judged, 91 beats accepted, 17 history beats, 6 read
+                               responses
+``make test-xcheck``           each of the three cases below fails as it must
+=============================  ============================================================================
+
+The failure cases, listed below, are kept in ``tests/cases/`` as argument files of the same simulation. A scratch copy
+of the RTL without the reset of the history queue count was also run once, and it fails in cycle 262 with ``hist_valid``
+unknown, as soon as the clear no longer gates it.
+
+==================================  =====================================================  ==============================
+Case                                Bad input                                              Failure
+==================================  =====================================================  ==============================
+``xcheck_no_reset.args``            ``rst_n`` is never low                                 ``smp_ready`` unknown, cycle 3
+``xcheck_unknown_valid.args``       ``smp_valid`` unknown in one cycle with ``smp_ready``  ``smp_ready`` unknown, cycle
+                                    high                                                   264
+``xcheck_unknown_scan_en.args``     ``scan_en`` unknown in one cycle                       unknown clock enable of
+                                                                                           ``g_lane[0].u_lane``, cycle 264
+==================================  =====================================================  ==============================
+
+Note that the three ring macros are enabled for a write at an unknown address at the edge where the reset first acts,
+because ``clearing`` includes the reset itself while the clear counter is still unknown. The kit model then marks its
+whole array unknown, and the clear that follows writes every word again, so no output is affected. The check judges RAM
+warnings only from cycle 3 for this reason.
+
+The check has not yet run on a netlist. The kit provides Verilog models of the RVT cells only, so a netlist of LVT and
+SLVT cells needs renamed copies of them under ``build/``.
+
+5 Known Misses
+==============
+
+Four mutants of the draw survive. Each was read against the RTL, and none can be shown at the ports by any input
+sequence, for the reasons given below.
+
+=====  =======  ==============================================================  ======================================================
+No.    Draw     Change                                                          Reason it is not seen
+=====  =======  ==============================================================  ======================================================
+0      all      ``rtl/fdl_lane.v:83``, ``mul2_valid_q & ~mul2_state_q`` stuck   The extra writes of ``acc1_q`` come only when
+                at 1 in ``acc1_write`` of ``g_lane[2]``, so ``acc1_q`` is       ``mul2_select_q`` is high with no valid product.
+                written whenever ``mul2_select_q`` is high                      Operations carry the select bit only while valid
+                                                                                and never on a state update, so this happens only
+                                                                                with stale flags left by a reset or by power-up.
+                                                                                Every propagation sum then starts with a product
+                                                                                flagged first, which ignores the old ``acc1_q``.
+12     all      ``rtl/fdl_clock_gate.v:11``, clock inverted at the gate of      The next-line registers load at the falling edge of
+                ``u_sample_buffer.u_next_gate``                                 the cycle in which a line is admitted instead of the
+                                                                                rising edge after it, with the same data. Admission
+                                                                                needs ``next_valid`` low and every reader of these
+                                                                                registers needs it high, so nothing samples them in
+                                                                                that half cycle.
+18     all      ``rtl/fdl_lane.v:116``, ``operand_last_q`` of ``g_lane[2]``     Lane 2 then raises ``sum_valid`` after every residue
+                stuck at 1                                                      product. ``fdl_output`` acts only on the AND of all
+                                                                                six ``sum_valid`` bits, and lane 5 shares the
+                                                                                operation flags of lane 2 (phase c), so the extra
+                                                                                pulses are masked in every cycle.
+94     control  ``rtl/fdl_state_store.v:183``, load condition of ``op_u_q``     ``op_u_q`` of end 0, phase c is then loaded in every
+                inverted for end 0, phase c                                     cycle except its own state update, so the lane gets
+                                                                                the value loaded one cycle earlier. That cycle is
+                                                                                the phase b state update of the same pole, which
+                                                                                selects the same input. The sample is fixed from the
+                                                                                take of the line. A probe simulation shows the
+                                                                                interpolated waves written when the line's step
+                                                                                counter reads 33 to 39 and first selected at 41,
+                                                                                so both loads see the same value.
+=====  =======  ==============================================================  ======================================================
+
+Mutant 18 shows that lanes 2 and 5 carry identical operation-flag pipelines, so the flags of one are checked only
+through the other. The uncovered line of section 3.2 is the only coverage miss.
+
+6 Known Weaknesses
+==================
+
+The weaknesses below are known and remain open.
+
+- The workload run keeps every state and current well inside range, so it never saturates and rarely rounds a tie.
+  Saturation and ties are reached only in ``+test=extremes``, from a few lines and one directed case.
+- The interface specification gives the configuration beat rate and the ``smp_ready`` pattern while lines stream only
+  as "every few cycles" and "most of each line's issue cycles", so the bench checks neither.
+- A coefficient write in flight when a reset starts has no stated outcome in the interface specification, and no run
+  tests it. The model applies a write when it is accepted, so it would keep a write that the unit had accepted but not
+  yet carried out.
+- Every run uses seed 1. A run with another seed has not been made.
+- The bench never raises ``scan_en`` and does not check ``scan_out``.
+- The four-state check covers the RTL only, and its traffic uses two lines at a shift of 16.

@@ -1,0 +1,53 @@
+# ---------------------------------------------------------------------------
+# verify.mk : four-state reset check of fdl_unit
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Four-state check
+# ---------------------------------------------------------------------------
+# XCHECK_FILES is the design under test, the RTL by default or a netlist with
+# its cell models in XCHECK_MODELS. The kit's fakeram models OR a write into
+# the old word, which keeps the memory clear from reaching unknown words, and
+# carry a specify block that Icarus cannot parse, so a corrected copy is made
+# under build/ at run time.
+XCHECK_DIR    ?= build/verify/xcheck
+XCHECK_FILES  ?= $(sort $(wildcard rtl/*.v))
+XCHECK_RAMS    = $(XCHECK_DIR)/fakeram7_256x256.v $(XCHECK_DIR)/fakeram_256x128.v
+XCHECK_MODELS ?= tests/models/icgx1_asap7_75t_l.v models/fakeregfile_128x64.v $(XCHECK_RAMS)
+XCHECK_ARGS   ?=
+XCHECK_SIM     = $(XCHECK_DIR)/xcheck.vvp
+XCHECK_RUN     = timeout 600 vvp -n $(XCHECK_SIM)
+KIT_VERILOG    = $(FLOW_HOME)/platforms/asap7/verilog
+
+.PHONY: xcheck xcheck-build test-xcheck
+
+$(XCHECK_DIR)/fakeram%.v: $(KIT_VERILOG)/fakeram%.v
+	mkdir -p $(@D)
+	sed -e 's/(wd_in) | (mem\[addr_in\])/(wd_in)/' -e '/^ *specify/,/^ *endspecify/d' $< > $@
+	grep -q 'mem\[addr_in\] <= (wd_in);' $@
+	! grep -q specify $@
+
+# Compiled on every call, because XCHECK_FILES may name another design
+xcheck-build: $(XCHECK_RAMS)
+	mkdir -p $(XCHECK_DIR)
+	iverilog -g2012 -o $(XCHECK_SIM) -s xcheck_tb tests/xcheck_tb.v $(XCHECK_MODELS) $(XCHECK_FILES)
+
+# A kit RAM prints a warning when its write enable or address is unknown.
+# The power-up clear gives one at the first edge of the reset, while the
+# clear counter is still unknown, so only the judged cycles count.
+xcheck: xcheck-build
+	$(XCHECK_RUN) $(XCHECK_ARGS) > $(XCHECK_DIR)/xcheck.log || (cat $(XCHECK_DIR)/xcheck.log; false)
+	cat $(XCHECK_DIR)/xcheck.log
+	! sed -n '/^XCHECK judged from/,$$p' $(XCHECK_DIR)/xcheck.log | grep -q 'warning: ce_in'
+	test "$$(tail -n 1 $(XCHECK_DIR)/xcheck.log)" = "XCHECK PASS"
+
+# The check must fail without a reset, on an unknown smp_valid and on an
+# unknown scan_en, which reaches every clock gate
+test-xcheck: xcheck-build
+	! $(XCHECK_RUN) $$(cat tests/cases/xcheck_no_reset.args) > $(XCHECK_DIR)/no_reset.log
+	grep -q 'XCHECK FAIL smp_ready unknown in cycle 3' $(XCHECK_DIR)/no_reset.log
+	! $(XCHECK_RUN) $$(cat tests/cases/xcheck_unknown_valid.args) > $(XCHECK_DIR)/unknown_valid.log
+	grep -q 'XCHECK FAIL smp_ready unknown' $(XCHECK_DIR)/unknown_valid.log
+	! $(XCHECK_RUN) $$(cat tests/cases/xcheck_unknown_scan_en.args) > $(XCHECK_DIR)/unknown_scan_en.log
+	grep -q 'XCHECK FAIL unknown clock enable at xcheck_tb.dut' $(XCHECK_DIR)/unknown_scan_en.log
+	@echo "test-xcheck: all three bad inputs failed as they must"
