@@ -23,19 +23,19 @@ The last column names the test or run that covers the finding, and its state.
        the two cycles after the pulse are wiped when the second reset stage acts.
      - high
      - ``smp_ready`` and ``hist_valid`` are the AND of ``rst_n``, both reset stages, "not clearing" and the internal flag.
-     - bench reset runs (pulses of 1, 2 and 5 cycles, beat offered in the first cycle after reset); not yet run
+     - bench runs ``test=reset`` with ``pulse`` 1, 2 and 5; pass (signoff bench, commit a13e26e)
    * - R2
      - Lines 0 and 2 active, line 1 (or 7) off. A word written only when its three line ends are done is never written,
        so lines 0 and 2 read stale far-end waves.
      - high
      - A word is written once the walker has passed its last processed slot; other slots are written as zero.
-     - bench sparse run, bit-exact; not yet run
+     - bench run ``test=sparse``; pass (signoff bench, commit a13e26e)
    * - R3
      - All 16 beats back to back. A two-line buffer takes line 1 while line 0 issues, and later lines leave 50 to 80 cycles
        past the 112-cycle limit.
      - high
      - The next line's beats are taken only when the issuing line is within 10 cycles of its last issue cycle.
-     - bench workload run (``line_latency_cycles``); not yet run
+     - bench run ``test=workload``: ``line_latency_cycles`` 105; pass (signoff bench, commit a13e26e)
    * - R4
      - Scan ports without a budget in ``func``, functional ports without one in ``shift``: 16 unconstrained ports.
      - high
@@ -45,13 +45,13 @@ The last column names the test or run that covers the finding, and its state.
      - ``rst_n`` low for 20 cycles while the broadcast runs. A reset on the feedthrough's valid loses about 20 beats.
      - medium
      - The broadcast stages take no reset.
-     - bench broadcast-across-reset run; not yet run
+     - bench run ``test=bcast_reset``; pass (signoff bench, commit a13e26e)
    * - R6
      - One visible coefficient word a cycle and one accumulator per lane need at least 87 cycles a line.
      - medium
      - Rows per end and phase, a coefficient register file of the poles in flight, a new-state register file, two partial
        sums per lane, and a cycle model of the schedule.
-     - ``model/schedule.py``; bench workload run; not yet run
+     - ``make model`` (80 cycles a line, slack 0 at the 8-cycle lag); bench run ``test=workload``: ``lines_per_timestep`` 8; pass
    * - R7
      - The cell estimate was 1.6 times too large, so 53% gives about 215 x 144 um, and the planned bands did not fit.
      - high
@@ -66,7 +66,7 @@ The last column names the test or run that covers the finding, and its state.
      - A 126-bit coefficient word cannot be read through 72 bits of read data.
      - medium
      - A word is read in two halves, selected by address bit 8.
-     - bench coefficient read-back run; not yet run
+     - bench run ``test=config`` (all 256 words, both halves, during traffic); pass (signoff bench, commit a13e26e)
    * - R10
      - The lane count rule can pick seven lanes against a middle band drawn for six; staging flops were undercounted.
      - medium
@@ -78,21 +78,21 @@ The last column names the test or run that covers the finding, and its state.
      - high
      - Equations of the history current and the wave stated with their rounding point; A and P kept apart in two
        partial sums per lane and through the output stage.
-     - bench workload and saturation runs, bit-exact; not yet run
+     - bench runs ``test=workload`` and ``test=extremes``, bit-exact; a model with the wave from i * 2^s instead of i * 2^(s+1) fails the workload run; pass
    * - S2
      - Coefficient writes for line 7 sent right after its two beats overtake its coefficient reads, so early poles use the
        old set and later poles the new one.
      - high
      - Configuration beats act only after every earlier line has finished; later beats wait behind them.
-     - bench stream-rule run; not yet run
+     - bench run ``test=stream`` (line 7 reconfigured right after its beats); pass (signoff bench, commit a13e26e)
    * - S3
      - After a reset in traffic, the beat of an inactive line (or an unpaired beat) waits for its line and the stream hangs.
      - high
      - Beats of inactive lines and unpaired beats are accepted and discarded without a history beat; ``ACTIVE`` takes
        effect at the next timestep start.
-     - bench stream-rule and reset runs; not yet run
+     - bench runs ``test=stream`` and ``test=reset``; pass (signoff bench, commit a13e26e)
    * - S4
      - The lane-count rule can select five lanes, which need 96 issue cycles and miss the 112-cycle latency limit.
      - medium
      - The choice is made among six to eight lanes only.
-     - plan section 10; cycle model at five lanes
+     - plan section 10; ``make doc-schedule`` (five lanes fail the schedule's checks)
