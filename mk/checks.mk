@@ -1,0 +1,164 @@
+# ---------------------------------------------------------------------------
+# checks.mk : own layout checks of fdl_unit
+# ---------------------------------------------------------------------------
+
+# Each check reads its database from a variable, so it can run on the
+# placed database as well as the final one:
+#   make check-layout LAYOUT_ODB=build/flow/results/asap7/fdl_unit/base/3_place.odb
+RESULTS      ?= build/flow/results/asap7/fdl_unit/base
+LAYOUT_ODB   ?= $(RESULTS)/6_final.odb
+CHECK_DIR    ?= build/checks/layout
+CHECK_THREADS = 4
+OPENROAD_RUN  = openroad -no_init -threads $(CHECK_THREADS) -exit
+KIT_LIB_DIR   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Runs a command into a log, shows the log and keeps the command's status
+run_logged = $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
+
+.PHONY: check-layout test-layout-checks
+.PHONY: check-scan-shift check-slices check-slvt check-clock-tree
+.PHONY: test-check-scan-shift test-check-slices test-check-slvt test-check-clock-tree
+
+check-layout: check-scan-shift check-slices check-slvt check-clock-tree
+
+test-layout-checks: test-check-scan-shift test-check-slices test-check-slvt test-check-clock-tree
+
+# ---------------------------------------------------------------------------
+# Scan shift
+# ---------------------------------------------------------------------------
+# The chains are traced on the database, which also writes the netlist.
+# Cells are built from the kit's Liberty by Yosys, except the clock gates
+# (scripts/scan_shift_cells.v), and the macros are empty shells, because
+# shift never reads them.
+SCAN_ODB   ?= $(LAYOUT_ODB)
+SCAN_DIR   ?= $(CHECK_DIR)/scan-shift
+SCAN_SEED  ?= 1
+SCAN_LIBS   = $(filter-out %FAKE.lib,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_*.lib* \
+                                                $(KIT_LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*))
+SCAN_MACROS = $(foreach macro,fakeram7_256x256 fakeram_256x128 fakeregfile_128x64,$(KIT_LIB_DIR)/$(macro).lib)
+
+check-scan-shift:
+	@test -f $(SCAN_ODB) || { echo "FAIL no database $(SCAN_ODB)"; false; }
+	@test -n "$(SCAN_LIBS)" || { echo "FAIL no cell Liberty in $(KIT_LIB_DIR)"; false; }
+	rm -rf $(SCAN_DIR)
+	mkdir -p $(SCAN_DIR)
+	@$(call run_logged,SCAN_ODB=$(SCAN_ODB) SCAN_DIR=$(SCAN_DIR) $(OPENROAD_RUN) scripts/scan_chains.tcl,$(SCAN_DIR)/chains.log)
+
+	@echo "Cell and macro models from Liberty into $(SCAN_DIR)"
+	@TMPDIR=/tmp yosys -q -l $(SCAN_DIR)/cells.log -p \
+	  "$(foreach lib,$(SCAN_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $(SCAN_DIR)/cells.v"
+	@TMPDIR=/tmp yosys -q -l $(SCAN_DIR)/macros.log -p \
+	  "$(foreach lib,$(SCAN_MACROS),read_liberty -lib $(lib);) write_verilog -noattr -blackboxes $(SCAN_DIR)/macros.v"
+
+	verilator --binary --timing -j 8 --top-module scan_shift_tb --timescale 1ps/1ps \
+	  -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+	  -Mdir $(SCAN_DIR)/obj -o scan_shift \
+	  scripts/scan_shift_tb.sv scripts/scan_shift_cells.v \
+	  $(SCAN_DIR)/cells.v $(SCAN_DIR)/macros.v $(SCAN_DIR)/fdl_unit.v \
+	  > $(SCAN_DIR)/build.log 2>&1 || { tail -n 40 $(SCAN_DIR)/build.log; false; }
+
+	@$(call run_logged,timeout 600 $(SCAN_DIR)/obj/scan_shift $$(cat $(SCAN_DIR)/chains.args) \
+	  +verilator+rand+reset+2 +verilator+seed+$(SCAN_SEED),$(SCAN_DIR)/shift.log)
+	@grep -qx 'SCAN SHIFT PASS' $(SCAN_DIR)/shift.log
+
+# A clock gate whose test enable is tied low must fail the simulation, and
+# an open scan input must fail the trace
+SCAN_TEST_DIR = $(CHECK_DIR)/test-scan-shift
+
+test-check-scan-shift:
+	rm -rf $(SCAN_TEST_DIR)
+	mkdir -p $(SCAN_TEST_DIR)
+	for fault in gate_enable open_link; do \
+	  FAULT=$$fault IN_ODB=$(SCAN_ODB) OUT_ODB=$(SCAN_TEST_DIR)/$$fault.odb \
+	    $(OPENROAD_RUN) tests/cases/scan_faults.tcl > $(SCAN_TEST_DIR)/$$fault.edit.log 2>&1 || exit 1; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan-shift \
+	       SCAN_ODB=$(SCAN_TEST_DIR)/$$fault.odb SCAN_DIR=$(SCAN_TEST_DIR)/$$fault \
+	       > $(SCAN_TEST_DIR)/$$fault.log 2>&1; then \
+	    echo "$$fault: the check passed"; exit 1; \
+	  fi; \
+	done
+	grep -E 'SCAN SHIFT FAIL: [1-8] of 8 chains' $(SCAN_TEST_DIR)/gate_enable.log
+	grep -E '^Chain [0-9]: .*FAIL$$' $(SCAN_TEST_DIR)/gate_enable.log
+	grep -E '^FAIL chain [0-9]: net .* reaches 0 scan inputs' $(SCAN_TEST_DIR)/open_link.log
+	@echo "test-check-scan-shift: both bad inputs failed as they must"
+
+# ---------------------------------------------------------------------------
+# Slice columns
+# ---------------------------------------------------------------------------
+# The check reads the plan from the file that the placement script reads
+SLICE_ODB    ?= $(LAYOUT_ODB)
+SLICE_CONFIG ?= flow/slice_config.tcl
+
+check-slices:
+	mkdir -p $(CHECK_DIR)
+	@$(call run_logged,SLICE_ODB=$(SLICE_ODB) SLICE_CONFIG=$(SLICE_CONFIG) \
+	  $(OPENROAD_RUN) scripts/check_slices.tcl,$(CHECK_DIR)/slices.log)
+
+# Two bits trade rows, a register moves one column east, and a bit is
+# unfixed: each must be named
+SLICE_TEST_DIR = $(CHECK_DIR)/test-slices
+
+test-check-slices:
+	rm -rf $(SLICE_TEST_DIR)
+	mkdir -p $(SLICE_TEST_DIR)
+	IN_ODB=$(SLICE_ODB) OUT_ODB=$(SLICE_TEST_DIR)/faults.odb \
+	  $(OPENROAD_RUN) tests/cases/slice_faults.tcl > $(SLICE_TEST_DIR)/edit.log 2>&1
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-slices \
+	  SLICE_ODB=$(SLICE_TEST_DIR)/faults.odb CHECK_DIR=$(SLICE_TEST_DIR) > $(SLICE_TEST_DIR)/check.log 2>&1
+	grep -F 'FAIL g_lane[1].u_lane.acc1_q[3] is at y' $(SLICE_TEST_DIR)/check.log
+	grep -F 'FAIL g_lane[4].u_lane.coef_q stands at x' $(SLICE_TEST_DIR)/check.log
+	grep -F 'FAIL u_interp.g_phase[2].result_q[0] is PLACED, not fixed' $(SLICE_TEST_DIR)/check.log
+	@echo "test-check-slices: the bad input failed as it must"
+
+# ---------------------------------------------------------------------------
+# SLVT share
+# ---------------------------------------------------------------------------
+SLVT_ODB ?= $(LAYOUT_ODB)
+
+check-slvt:
+	mkdir -p $(CHECK_DIR)
+	@$(call run_logged,SLVT_ODB=$(SLVT_ODB) $(OPENROAD_RUN) scripts/check_slvt.tcl,$(CHECK_DIR)/slvt.log)
+
+SLVT_TEST_DIR = $(CHECK_DIR)/test-slvt
+
+test-check-slvt:
+	rm -rf $(SLVT_TEST_DIR)
+	mkdir -p $(SLVT_TEST_DIR)
+	IN_ODB=$(SLVT_ODB) OUT_ODB=$(SLVT_TEST_DIR)/swapped.odb \
+	  $(OPENROAD_RUN) tests/cases/slvt_swapped.tcl > $(SLVT_TEST_DIR)/edit.log 2>&1
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-slvt \
+	  SLVT_ODB=$(SLVT_TEST_DIR)/swapped.odb CHECK_DIR=$(SLVT_TEST_DIR) > $(SLVT_TEST_DIR)/check.log 2>&1
+	grep -E 'FAIL SLVT share 40\.[0-9]+% is over the limit of 32%' $(SLVT_TEST_DIR)/check.log
+	@echo "test-check-slvt: the bad input failed as it must"
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# Parasitics come from the SPEF beside the database where there is one,
+# else from placement
+CLOCK_ODB  ?= $(LAYOUT_ODB)
+CLOCK_SDC  ?= constraints/func.sdc
+CLOCK_SPEF ?= $(wildcard $(basename $(CLOCK_ODB)).spef)
+
+check-clock-tree:
+	mkdir -p $(CHECK_DIR)
+	@$(call run_logged,CLOCK_ODB=$(CLOCK_ODB) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF=$(CLOCK_SPEF) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(OPENROAD_RUN) scripts/check_clock_tree.tcl,$(CHECK_DIR)/clock_tree.log)
+
+# A macro behind a clock gate, a register 40 buffers late and a register
+# without a clock must each be named. The base must have its tree built.
+CLOCK_TEST_DIR = $(CHECK_DIR)/test-clock-tree
+
+test-check-clock-tree:
+	rm -rf $(CLOCK_TEST_DIR)
+	mkdir -p $(CLOCK_TEST_DIR)
+	IN_ODB=$(CLOCK_ODB) OUT_ODB=$(CLOCK_TEST_DIR)/faults.odb \
+	  $(OPENROAD_RUN) tests/cases/clock_faults.tcl > $(CLOCK_TEST_DIR)/edit.log 2>&1
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock-tree \
+	  CLOCK_ODB=$(CLOCK_TEST_DIR)/faults.odb CLOCK_SPEF= CHECK_DIR=$(CLOCK_TEST_DIR) \
+	  > $(CLOCK_TEST_DIR)/check.log 2>&1
+	grep -F 'FAIL macro clock u_ring_buffer.ring_ram_0.u_macro/clk is behind the clock gate' $(CLOCK_TEST_DIR)/check.log
+	grep -E 'FAIL g_lane\[0\]\.u_lane\.x_q\[1\].*/CLK is not on the clock tree' $(CLOCK_TEST_DIR)/check.log
+	grep -E '^Latest sink: +g_lane\[0\]\.u_lane\.x_q\[0\]' $(CLOCK_TEST_DIR)/check.log
+	grep -E 'FAIL (skew|insertion delay) .* is over the target' $(CLOCK_TEST_DIR)/check.log
+	@echo "test-check-clock-tree: the bad input failed as it must"
