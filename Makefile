@@ -1,0 +1,109 @@
+# ---------------------------------------------------------------------------
+# Makefile : flow, checks and sign-off of fdl_unit
+# ---------------------------------------------------------------------------
+
+BUILD      ?= build/flow
+NUM_CORES  ?= 8
+RTL        ?= $(sort $(wildcard rtl/*.v))
+SIGNOFF    ?= signoff/fdl_unit.toml
+FLOW_HOME  ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+
+export FLOW_HOME
+export TMPDIR = /tmp
+
+# The platform assigns DONT_USE_CELLS itself, so the list is given on the
+# command line. DFFHQx4 is barred because it has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+          DESIGN_CONFIG=flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) \
+          VERILOG_FILES="$(RTL)" DONT_USE_CELLS="$(DONT_USE)"
+RESULTS = $(BUILD)/results/asap7/fdl_unit/base
+PLACED  = $(RESULTS)/3_place.odb
+CHECKS  = $(BUILD)/checks
+
+.PHONY: synth floorplan place cts route final picture bumps
+.PHONY: ci-flow check-floorplan test-check-floorplan test-flow-checks signoff
+
+# ---------------------------------------------------------------------------
+# Flow stages
+# ---------------------------------------------------------------------------
+synth floorplan place cts route:
+	$(ORFS) $@
+
+final:
+	$(ORFS) finish
+
+# Run one step again from the database of the step before, such as
+# redo-floorplan, redo-place or redo-3_3_place_gp
+redo-%:
+	$(ORFS) do-$*
+
+picture: place
+	mkdir -p $(CHECKS)
+	PICTURE_ODB=$(PLACED) PICTURE_BOXES=$(CHECKS)/placed.boxes \
+	  openroad -no_init -exit flow/picture.tcl
+	$(PYTHON_EXE) flow/picture.py $(CHECKS)/placed.boxes $(BUILD)/placed.png
+
+# Feed points of the IR-drop analysis under the bump pads, written from the
+# grid into the sign-off configuration whenever the outline changes
+bumps: floorplan
+	BUMPS_ODB=$(RESULTS)/2_floorplan.odb BUMPS_TOML=signoff/fdl_unit.bumps.toml \
+	  openroad -no_init -exit flow/bump_sources.tcl
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+# The flow through placement, the early sign-off and the floorplan check,
+# which is also shown failing on bad inputs
+ci-flow: place
+	signoff run $(SIGNOFF) --early $(PLACED)
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory test-check-floorplan
+
+check-floorplan:
+	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(PLACED) SETTINGS=flow/config.mk \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+# The floorplan check must fail on a wrong setting and on a moved macro
+test-check-floorplan:
+	mkdir -p $(CHECKS)
+	! FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(PLACED) \
+	  SETTINGS=tests/cases/floorplan_wrong_utilization.mk \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(CHECKS)/wrong_utilization.log
+	grep -q 'FAIL setting FDL_UTILIZATION is 60' $(CHECKS)/wrong_utilization.log
+	IN_ODB=$(PLACED) OUT_ODB=$(CHECKS)/moved_macro.odb \
+	  openroad -no_init -exit tests/cases/floorplan_moved_macro.tcl
+	! FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(CHECKS)/moved_macro.odb \
+	  SETTINGS=flow/config.mk \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(CHECKS)/moved_macro.log
+	grep -q 'FAIL ring_ram_1 is .* um east of ring_ram_0' $(CHECKS)/moved_macro.log
+	@echo "test-check-floorplan: both bad inputs failed as they must"
+
+# Each of the flow's own checks must stop on a planted fault
+FLOW_FAULTS = unmatched_port:FLW-0970 unconstrained_output:FLW-0971 \
+              overlapping_macro:FLW-0945 open_supply:FLW-0961
+
+test-flow-checks:
+	mkdir -p $(CHECKS)
+	@for case in $(FLOW_FAULTS); do \
+	  fault=$${case%%:*}; message=$${case##*:}; \
+	  if FAULT=$$fault FAULT_ODB=$(PLACED) openroad -no_init -exit tests/cases/flow_faults.tcl \
+	       > $(CHECKS)/fault_$$fault.log 2>&1; then \
+	    echo "$$fault: the check passed"; exit 1; \
+	  fi; \
+	  grep -q "$$message" $(CHECKS)/fault_$$fault.log || { echo "$$fault: no $$message"; exit 1; }; \
+	  echo "$$fault: stopped with $$message"; \
+	done
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+signoff: final
+	signoff run $(SIGNOFF)
+
+# ---------------------------------------------------------------------------
+# Project checks
+# ---------------------------------------------------------------------------
+include mk/project.mk mk/verify.mk mk/checks.mk

@@ -1,0 +1,98 @@
+# ---------------------------------------------------------------------------
+# config.mk : ORFS settings for fdl_unit
+# ---------------------------------------------------------------------------
+
+export DESIGN_NAME   = fdl_unit
+export PLATFORM      = asap7
+export VERILOG_FILES ?= $(sort $(wildcard rtl/*.v))
+export SDC_FILE      = constraints/flow.sdc
+
+# SDC_FILE is unset in later stages, which read the SDC again
+export FDL_SDC_FILE  = constraints/flow.sdc
+
+# DONT_USE_CELLS is set on the command line by the Makefile
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+FDL_MACROS = fakeram7_256x256 fakeram_256x128 fakeregfile_128x64
+
+export ADDITIONAL_LEFS = $(foreach macro,$(FDL_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(FDL_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# ---------------------------------------------------------------------------
+# Corners
+# ---------------------------------------------------------------------------
+# Synthesis maps at the slow corner, and OpenROAD times and repairs both
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+# LVT comes first, so flops and clock buffers are LVT. SLVT is left to ABC
+# and repair, within the specification's share of cells.
+export ASAP7_USE_VT           = LVT SLVT
+
+# The stock adder map (FAx1, HAxp5) gives slow ripple adders
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export ABC_AREA               = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export SYNTH_HIERARCHICAL     = 0
+export POST_SYNTH_TCL         = flow/check_constraints.tcl
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+export FDL_UTILIZATION       = 53
+export FDL_ASPECT_RATIO      = 1.5
+export FDL_CORE_MARGIN       = 1.08
+export PRE_FLOORPLAN_TCL     = flow/outline.tcl
+export FOOTPRINT_TCL         = flow/pins.tcl
+export POST_FLOORPLAN_TCL    = flow/scan_swap.tcl
+
+export MACRO_PLACEMENT_TCL   = flow/macros.tcl
+export POST_MACRO_PLACE_TCL  = flow/check_macros.tcl
+export MACRO_PLACE_HALO      = 2 2
+export MACRO_ROWS_HALO_X     = 2
+export MACRO_ROWS_HALO_Y     = 2
+
+export LAYER_PARASITICS_FILE = flow/rc.tcl
+export PDN_TCL               = flow/pdn.tcl
+export POST_PDN_TCL          = flow/check_grid.tcl
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/slices.tcl
+export FDL_SLICE_CONFIG             = flow/slice_config.tcl
+export PRE_GLOBAL_PLACE_TCL         = flow/port_gates.tcl
+export POST_GLOBAL_PLACE_TCL        = flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL        = flow/check_place.tcl
+export PLACE_DENSITY                = 0.60
+
+# Global route of the first placement used a fifth of the tracks with no
+# overflow, while the routability mode spent eleven rounds reverting
+export GPL_ROUTABILITY_DRIVEN       = 0
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# Timing repair runs in the post hook, once the SDC is read against the tree
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export MIN_CLK_ROUTING_LAYER  = M5
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = flow/cts_pre.tcl
+export POST_CTS_TCL           = flow/cts_post.tcl
+export HOLD_SLACK_MARGIN      = 5
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+# M8 and M9 carry only the supply straps
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,45 @@
+# ---------------------------------------------------------------------------
+# fdl_unit.toml : sign-off configuration of fdl_unit
+# ---------------------------------------------------------------------------
+
+include = ["signoff/fdl_unit.limits.toml", "signoff/fdl_unit.bumps.toml"]
+design  = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/fdl_unit/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/fdl_unit/base/6_final.odb"
+gds   = "build/flow/results/asap7/fdl_unit/base/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# The kit's model of this register file has the wrong ports
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops and stitched into chains after synthesis"
