@@ -1,0 +1,22 @@
+===================
+Yellowtail-FDL Runs
+===================
+
+The runs that decided something are listed below, with the stage each reached. Slack is the worst at the slow corner (SS)
+for setup and at the fast corner (FF) for hold, in ps, with placement estimates of the wires before routing. Cells exclude
+taps and macros. Each run has a record in this folder.
+
+=====  ========  ==========================================  =======  =======  ======  ========  =====  ======  =========
+Run    Commit    Stage reached                               WNS      TNS      Hold    Overflow  DRC    Cells   Area um2
+=====  ========  ==========================================  =======  =======  ======  ========  =====  ======  =========
+01     c9aebd7   synthesis                                   n/a      n/a      n/a     n/a       n/a    67,728  19,270
+02.1   c9aebd7   placement, first                            -158.5   -406     -15.2   0         n/a    65,906  20,051
+02.3   c9aebd7   placement, port pins and port-gate region   -85.1    -6,221   -11.1   n/a       n/a    66,088  20,070
+02.4   c9aebd7   placement, ``scan_en`` budget in the flow   -24.0    -42.0    -10.8   n/a       n/a    66,079  20,064
+02.5   1d7f9fe   placement, ``make ci-flow``                 -22.0    -35.4    -12.5   n/a       n/a    65,995  20,060
+=====  ========  ==========================================  =======  =======  ======  ========  =====  ======  =========
+
+Records:
+
+- ``01_first_synthesis.rst``: cell count at six lanes and the choice of ``LANES``.
+- ``02_first_placement.rst``: the first placements and the fixes between them.
