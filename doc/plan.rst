@@ -41,7 +41,9 @@ Scan               ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``        in/ou
 =================  ======================================================  ======  =================  ============================
 
 ``smp_ready`` and ``hist_valid`` are the AND of ``rst_n``, both reset stages, "not clearing" and the internal flag. The path
-from ``rst_n`` through that gate to the output leaves 1,000 - 300 - 500 = 200 ps for one AND gate and the output buffer.
+from ``rst_n`` to either output has 1,000 - 30 - 300 - 500 = 170 ps after the setup uncertainty, so ``rst_n`` meets one
+AND gate only. The two reset stages are folded into one register that equals their AND in every cycle, and the other terms
+are combined ahead of that gate.
 All pins of one bus are placed in bit order, and the broadcast pins sit at the same heights on the west and east edges.
 
 3 Clocks, Modes and Reset

@@ -30,25 +30,30 @@ module fdl_unit #(
   // ---------------------------------------------------------------------------
   // Reset and port gating
   // ---------------------------------------------------------------------------
-  wire rst_stage1;
   wire rst_stage2;
+  wire rst_settled;
   wire rst = ~rst_stage2;
   wire clearing;
 
   fdl_reset_sync u_reset (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .rst_stage1 (rst_stage1),
-    .rst_stage2 (rst_stage2)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .rst_stage2  (rst_stage2),
+    .rst_settled (rst_settled)
   );
 
-  // No transfer from the first cycle of a reset until the memory clear ends
-  wire port_enable = rst_n & rst_stage1 & rst_stage2 & ~clearing;
+  // No transfer from the first cycle of a reset until the memory clear ends.
+  // The port budgets leave 170 ps from rst_n to either handshake output, so
+  // rst_n meets only the last gate; the kept nets stop synthesis from moving
+  // it deeper.
   wire ingress_ready;
   wire output_valid;
 
-  assign smp_ready  = port_enable & ingress_ready;
-  assign hist_valid = port_enable & output_valid;
+  (* keep *) wire ready_terms = rst_settled & ~clearing & ingress_ready;
+  (* keep *) wire valid_terms = rst_settled & ~clearing & output_valid;
+
+  assign smp_ready  = rst_n & ready_terms;
+  assign hist_valid = rst_n & valid_terms;
 
   // Scan chains are stitched after placement
   wire [7:0] unused_scan_in = scan_in;
