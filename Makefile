@@ -100,8 +100,15 @@ test-flow-checks:
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
+# The whole sign-off: the command, then the project's own scripts on the
+# final database and netlist. Every part runs, and any failure fails the target.
 signoff: final
-	signoff run $(SIGNOFF)
+	status=0; \
+	signoff run $(SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory check-layout LAYOUT_ODB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-floorplan PLACED=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Project checks
