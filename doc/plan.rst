@@ -172,8 +172,8 @@ within 10 cycles of its last issue cycle, so a waiting line never adds an issue 
 
 The floorplan follows the data flow, from the solver at the south edge to the lanes in the middle and the memories in the
 north. The outline is a rectangle of aspect ratio 1.5:1, wider than tall, sized so that the synthesized standard cells with
-scan flops plus the macros fill 53% of the core. The figures below come from the plan's estimate and are replaced by the
-first synthesis with scan flops.
+scan flops plus the macros fill 53% of the core. The first synthesis with scan flops gave 9,148.5 um2 of cells, so the
+core is 238.2 x 158.8 um (section 12 gives the frozen figures), against 215 x 144 um from the estimate.
 
 - North band, 84 um of macros plus a 2 um halo, flush with the north edge, from west to east: ``ring_ram_0..2`` (MY, pins
   east) each followed by a 10 um channel for its capture and staging registers; ``coef_ram`` (R0, pins west) facing the
@@ -187,7 +187,8 @@ first synthesis with scan flops.
 - Broadcast: pins in the lower 60 um of the west and east edges, below the macro band. Stage 1 stands in a bit-ordered
   column along the west edge and stage 2 along the east edge, and the middle segment crosses the lane slices on M4 and M6.
 
-The vertical budget is 86 (macros and halo) + 8 (distribution) + 28 (slices) + 22 (south band) = 144 um. The slice placement
+The vertical budget is 86 (macros and halo) + 8 (distribution) + 28 (slices) + 22 (south band) = 144 um, and the
+measured core height of 158.5 um leaves 14.5 um more for the south band and the broadcast columns. The slice placement
 script places and fixes the sliced registers after the scan swap and before global placement. A check on the routed
 database confirms that each sliced register is in its planned column and in bit order.
 
@@ -211,10 +212,12 @@ with SLVT allowed up to 32% of the cell count.
 10 Size
 =======
 
-The estimate at six lanes, before placement repair and the clock tree, is about 37,000 cells and 7,200 flops. Placement
+The estimate at six lanes, before placement repair and the clock tree, was about 37,000 cells and 7,200 flops. The
+first synthesis gave 67,728 cells and 9,475 flops, and placement repair left 65,995 cells (runs 01 and 02). Placement
 repair, hold buffers and the clock tree usually add 25 to 40%. ``LANES`` may be 6 to 8: five lanes need 96 issue cycles a
 line, which leaves 16 cycles for the pipeline against the 112-cycle limit, while section 7 needs 25. Among six to eight, the
-lane count whose placed cell count after placement repair is nearest 48,000 is chosen.
+lane count whose placed cell count after placement repair is nearest 48,000 is chosen, which is six: every further lane
+adds about 3,800 cells to a count that is already above 48,000.
 
 11 Fixed Names
 ==============
@@ -231,3 +234,21 @@ Port prefixes                          ``smp_``, ``hist_``, ``bcast_in_``, ``bca
 Sizing parameter                       ``LANES``
 Bench figures                          ``FIGURE lines_per_timestep N``, ``FIGURE line_latency_cycles N``
 =====================================  ==========================================================
+
+12 RTL Freeze and Outline
+=========================
+
+The RTL is frozen at commit c6c315d, after the first placements and the change that they called for (the reset stages
+folded ahead of the handshake gates). Later RTL changes need a reason from a report, a review or a failing test. The outline
+that 53% starting utilization gives with that commit's synthesized netlist (9,093.3 um2 of standard cells with scan flops
+and 10,907.1 um2 of macros) is given below. It is the frozen outline.
+
+=====================  =========================
+Figure                 Value
+=====================  =========================
+die                    240.084 x 160.650 um
+core                   237.924 x 158.490 um
+die area               38,569.5 um2
+core area              37,708.6 um2
+starting utilization   53.04%
+=====================  =========================
