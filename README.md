@@ -12,22 +12,30 @@ own floorplan, power-grid, scan, slice-placement and clock scripts.
 
 ## Status
 
-The figures below come from commit `1d7f9fe` and the runs named in the last column. The design is not signed off:
-it has been taken through placement only, and the items still open are listed in `signoff/pending`.
+The RTL is frozen at commit `c6c315d`. The frozen outline, from that commit's synthesized netlist at 53% starting
+utilization, is a core of 237.924 x 158.490 um in a die of 240.084 x 160.650 um (38,569.5 um2). The design is not signed
+off: it has been signed off in no run, the routed database and the full `signoff run` are still open, and every miss known
+so far is listed in `signoff/pending`. The figures below come from the commits and runs named in the table.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Lines per timestep (`+test=workload`) | at least 8 | 8 | signoff bench, RTL |
-| Line latency (`+test=workload`) | at most 112 cycles | 105 cycles | signoff bench, RTL |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | signoff mutants |
-| Line and branch coverage | 90% | 99.9% and 99.7% | signoff coverage |
-| Setup slack at SS, placed, scan and clock gates in | within 5% of the period (-50 ps) | -22.0 ps | run 02.5 |
-| Setup and hold slack, routed, both modes, SS and FF | 0 ps | not yet routed | |
-| Starting utilization and aspect ratio | 53%, 1.5:1 | 53.08%, 1.501, core 238.2 x 158.8 um | run 02.5 |
-| Placed standard cells | about 48,000 (estimate) | 65,995 | run 02.5 |
-| SLVT share of cells | at most 32% | 4.3% placed | run 02.5 |
-| Static IR drop per rail | at most 3% | not yet run | |
-| Slice check on the routed database | pass | not yet routed | |
+| Lines per timestep (`+test=workload`) | at least 8 | 8 | `c6c315d`, signoff bench on RTL |
+| Line latency (`+test=workload`) | at most 112 cycles | 105 cycles | `c6c315d`, signoff bench on RTL |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `c6c315d`, signoff mutants |
+| Line and branch coverage | 90% | 99.9% and 99.7% | `c6c315d`, signoff coverage |
+| Setup slack at SS, placed, scan and clock gates in | -50 ps or better | -30.4 ps | `c6c315d`, run 03 |
+| Starting utilization and aspect ratio | 53%, 1.5:1 | 53.04%, 1.501 | `c6c315d`, run 03 |
+| Placed standard cells | about 48,000 (estimate) | 65,807 | `c6c315d`, run 03 |
+| SLVT share of cells | at most 32% | 4.0% placed | `c6c315d`, run 03 |
+| Setup and hold slack, routed, both modes, SS and FF | 0 ps | open: no routed database yet | |
+| Clock skew and insertion at SS (plan) | 30 ps, 300 ps | open: 45.5 ps and 348 ps on a trial tree | trial tree of run 04 |
+| Static IR drop per rail | at most 3% | open: not yet run | |
+| Slice check on the routed database | pass | pass on the placed database; routed open | `adf91fd`, run 02.5 |
+
+What is closed: the specification, interface, review table, reference model, cycle model, the full RTL at six lanes with
+all eight macros, the testbench with its ten runs, coverage and mutants, the constraints of both modes, the flow through
+placement with `signoff run --early` in CI, and the project's own checks on the placed database. What is open: the clock
+tree against the plan's targets, routing, GDS, the full sign-off run in both modes, IR drop and the hand-off views.
 
 ## Layout of the repository
 
