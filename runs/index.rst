@@ -15,6 +15,7 @@ Run    Commit    Stage reached                               WNS      TNS      H
 02.4   c9aebd7   placement, ``scan_en`` budget in the flow   -24.0    -42.0    -10.8   n/a       n/a    66,079  20,064
 02.5   1d7f9fe   placement, ``make ci-flow``                 -22.0    -35.4    -12.5   n/a       n/a    65,995  20,060
 03     c6c315d   placement, frozen RTL                       -30.4    -632     -10.9   n/a       n/a    65,807  n/a
+04     1d7f9fe   detailed route, stopped at iteration 1      +1.4     0        +4.2    0         24,530 77,116  n/a
 =====  ========  ==========================================  =======  =======  ======  ========  =====  ======  =========
 
 Records:
@@ -22,3 +23,4 @@ Records:
 - ``01_first_synthesis.rst``: cell count at six lanes and the choice of ``LANES``.
 - ``02_first_placement.rst``: the first placements and the fixes between them.
 - ``03_frozen_placement.rst``: placement of the frozen RTL and its outline.
+- ``04_first_route.rst``: the first clock tree and route, stopped in detailed routing.
