@@ -27,10 +27,13 @@ so far is listed in `signoff/pending`. The figures below come from the commits a
 | Starting utilization and aspect ratio | 53%, 1.5:1 | 53.04%, 1.501 | `c6c315d`, run 03 |
 | Placed standard cells | about 48,000 (estimate) | 65,807 | `c6c315d`, run 03 |
 | SLVT share of cells | at most 32% | 4.0% placed | `c6c315d`, run 03 |
-| Setup and hold slack, routed, both modes, SS and FF | 0 ps | open: no routed database yet | |
-| Clock skew and insertion at SS (plan) | 30 ps, 300 ps | open: 45.5 ps and 348 ps on a trial tree | trial tree of run 04 |
+| Setup and hold slack, routed, both modes, SS and FF | 0 ps | open: no routed database yet; +1.4 ps and +4.2 ps after global route | `1d7f9fe`, run 04 |
+| Clock skew and insertion at SS (plan) | 30 ps, 300 ps | open: 183 ps and 489 ps | `1d7f9fe`, run 04 |
 | Static IR drop per rail | at most 3% | open: not yet run | |
 | Slice check on the routed database | pass | pass on the placed database; routed open | `adf91fd`, run 02.5 |
+
+The first tree and route (run 04) closed timing at global route, but detailed routing left 24,530 violations after its
+first pass, mostly on M2 and M3, and was stopped. `make ci` was last run from a clean clone at commit `f28cbad` and passed.
 
 What is closed: the specification, interface, review table, reference model, cycle model, the full RTL at six lanes with
 all eight macros, the testbench with its ten runs, coverage and mutants, the constraints of both modes, the flow through
