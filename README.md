@@ -8,14 +8,14 @@ register files the states, and one SRAM the coefficients. A 256-bit node-voltage
 fixed latency of two cycles. The block is a flat ASAP7 design at 1.0 GHz, built with OpenROAD-flow-scripts and the project's
 own floorplan, power-grid, scan, slice-placement and clock scripts.
 
-![Placed fdl_unit](runs/placed.png)
+![Placed fdl_unit, run 02.5: macros in the north band, lane and interpolator slices in red, broadcast stages at the west and east edges](runs/placed.png)
 
 ## Status
 
 The RTL is frozen at commit `c6c315d`. The frozen outline, from that commit's synthesized netlist at 53% starting
 utilization, is a core of 237.924 x 158.490 um in a die of 240.084 x 160.650 um (38,569.5 um2). The design is not signed
-off: it has been signed off in no run, the routed database and the full `signoff run` are still open, and every miss known
-so far is listed in `signoff/pending`. The figures below come from the commits and runs named in the table.
+off: the routed database and the full `signoff run` are still open, and every miss known so far is listed in
+`signoff/pending`. The figures below come from the commits and runs named in the table.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
