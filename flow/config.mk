@@ -82,12 +82,23 @@ export GPL_ROUTABILITY_DRIVEN       = 0
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
-# Timing repair runs in the post hook, once the SDC is read against the tree
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# Timing repair runs in the post hook, once the SDC is read against the tree.
+# SLVT tree buffers bring the latest register in by about 50 ps (329 against
+# 381 ps at SS), which still leaves it over the specification's 300 ps.
+# Clock gates get a leaf buffer within 30 um, where the default clusters of
+# 168 um fed them over long wires. Dummy loads are left out, because the
+# post hook balances against measured arrivals.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
+                                -macro_clustering_size 10 -macro_clustering_max_diameter 30 -dont_use_dummy_load
 export MIN_CLK_ROUTING_LAYER  = M5
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = flow/cts_pre.tcl
 export POST_CTS_TCL           = flow/cts_post.tcl
+
+# The specification's 8 ps of hold uncertainty is in the SDC already, so the
+# margin only covers placement parasitics against extraction. On the
+# balanced tree 5 ps cost 2,958 hold buffers and 10 ps cost 4,222.
 export HOLD_SLACK_MARGIN      = 5
 
 # ---------------------------------------------------------------------------

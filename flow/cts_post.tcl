@@ -1,94 +1,496 @@
 # ---------------------------------------------------------------------------
-# cts_post.tcl : SRAM clocks on the register tree, then repair
+# cts_post.tcl : tree balance, SRAM clocks, then timing repair
 # ---------------------------------------------------------------------------
 
-global sram_clock_pins
+# Hooks are sourced inside a procedure, so what the procedures below share
+# is global
+global sram_clock_pins block clock_root delay_master tree_master inserted
+global arrivals spans latest sram_latest window_ps sram_window_ps
+global taps stage_ps stage_um band_floor changes blocked
+
+set block      [ord::get_db_block]
+set clock_root [[$block findBTerm clk] getNet]
+set inserted   0
+
+# Cells that the balance inserts, and the buffer of the tree itself
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set tree_master  ""
+foreach iterm [$clock_root getITerms] {
+  if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set tree_master [[$iterm getInst] getMaster]
+  }
+}
+if {$delay_master eq "NULL" || $tree_master eq ""} {
+  utl::error FLW 992 "No delay cell or clock tree buffer found."
+}
+
+# ---------------------------------------------------------------------------
+# Tree walk
+# ---------------------------------------------------------------------------
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+# A clock pin is a sink (register or SRAM), a buffer, a clock gate or other
+proc clock_kind {iterm} {
+  set inst   [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return sink
+  }
+  if {[$master findMTerm GCLK] ne "NULL"} {
+    return gate
+  }
+  if {[string match BUF* [$master getName]]} {
+    return buffer
+  }
+  if {[[$iterm getMTerm] getName] eq "CLK"} {
+    return sink
+  }
+  return other
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+# Late arrival at a sink, which the slow corner gives
+proc sink_arrival {iterm} {
+  set name  "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+  set value [get_property [get_pins $name] arrival_max_rise]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    utl::error FLW 996 "No clock arrival at $name."
+  }
+  return $value
+}
+
+# Earliest and latest register and SRAM pin below a net. Every buffer and
+# gate input below it is recorded in spans with the same for its own sinks
+# and its output net, and every sink in arrivals.
+proc subtree_span {net} {
+  global arrivals spans
+  set span {1e9 -1e9 1e9 -1e9}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    switch [clock_kind $iterm] {
+      sink {
+        set value [sink_arrival $iterm]
+        dict set arrivals $iterm $value
+        set span [merge_spans $span [sink_span $iterm $value]]
+      }
+      buffer -
+      gate {
+        set below [output_net $inst]
+        if {$below eq ""} {
+          continue
+        }
+        set child [subtree_span $below]
+        if {[lindex $child 0] > [lindex $child 1] && [lindex $child 2] > [lindex $child 3]} {
+          continue
+        }
+        dict set spans $iterm [list {*}$child $below]
+        set span [merge_spans $span $child]
+      }
+    }
+  }
+  return $span
+}
+
+# Span of one sink: register low and high, then SRAM low and high
+proc sink_span {iterm value} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    return [list 1e9 -1e9 $value $value]
+  }
+  return [list $value $value 1e9 -1e9]
+}
+
+proc merge_spans {a b} {
+  lassign $a a_low a_high a_sram_low a_sram_high
+  lassign $b b_low b_high b_sram_low b_sram_high
+  return [list [expr {min($a_low, $b_low)}] [expr {max($a_high, $b_high)}] \
+               [expr {min($a_sram_low, $b_sram_low)}] [expr {max($a_sram_high, $b_sram_high)}]]
+}
+
+# Earliest sink, latest sink and latest register
+proc measure {} {
+  global clock_root arrivals spans
+  estimate_parasitics -placement
+  set arrivals [dict create]
+  set spans    [dict create]
+  lassign [subtree_span $clock_root] low high sram_low sram_high
+  return [list [expr {min($low, $sram_low)}] [expr {max($high, $sram_high)}] $high]
+}
+
+# Nets that reach the port through buffers alone, with the arrival at
+# their driver
+proc ungated_nets {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [clock_kind $iterm] eq "buffer"} {
+      set inst  [$iterm getInst]
+      set below [output_net $inst]
+      if {$below eq ""} {
+        continue
+      }
+      set arrival [get_property [get_pins "[plain_name $inst]/Y"] arrival_max_rise]
+      lassign [$inst getLocation] x y
+      lappend found [list $below $arrival $x $y]
+      lappend found {*}[ungated_nets $below]
+    }
+  }
+  return $found
+}
+
+# A buffer in front of one clock pin
+proc insert_clock_buffer {iterm master x y prefix} {
+  global block inserted
+  set net    [odb::dbNet_create $block "${prefix}_net_$inserted"]
+  set buffer [odb::dbInst_create $block $master "${prefix}_$inserted"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr inserted
+  return $buffer
+}
+
+proc remove_clock_buffer {buffer} {
+  set above [[$buffer findITerm A] getNet]
+  set below [output_net $buffer]
+  if {$below ne ""} {
+    foreach iterm [$below getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $above
+      }
+    }
+  }
+  odb::dbInst_destroy $buffer
+  if {$below ne ""} {
+    odb::dbNet_destroy $below
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Delay buffers of the tree builder
+# ---------------------------------------------------------------------------
+# The builder balances the mean arrival of each gated tree and pads whole
+# branches with buffers, which left the accumulator gates 25 ps after their
+# own lanes. Its delay buffers are taken out, and the branches are balanced
+# below against the arrival of every sink.
+set removed 0
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    remove_clock_buffer $inst
+    incr removed
+  }
+}
+lassign [measure] earliest latest_sink latest
+utl::info FLW 994 [format "%d delay buffers of the tree builder removed, registers %.1f to %.1f ps." \
+                     $removed $earliest $latest]
 
 # ---------------------------------------------------------------------------
 # SRAM clock pins
 # ---------------------------------------------------------------------------
-# Each SRAM gets a clock buffer beside its clock pins, fed from the nearest
-# leaf of the register tree that clocks flops straight from the clock port.
-# Leaves behind a clock gate are passed over, because the SRAMs must see
-# every edge. The buffer keeps the leaf's long wire off the pins.
-set block  [ord::get_db_block]
-set root   [[$block findBTerm clk] getNet]
+# The SRAM clock pins stand at the north edge, up to 160 um from the port
+# and far from any register leaf. Each SRAM gets its own chain of tree
+# buffers, every 60 um along the channel beside it, from the tree net whose
+# arrival leaves the chain ending early. A chain that ends late is built
+# again from an earlier net, and the balance below delays the early ones.
+#
+# The SRAMs are clocked at the early end of the skew window, 18 to 26 ps
+# before the latest register. Their inputs need 50 ps of hold at every
+# corner, which would otherwise cost about five hold buffers an input, and
+# the registers that feed them stand beside the macros with setup to spare.
+set sram_lead_ps   18.0
+set sram_window_ps 8.0
+set sram_latest    [expr {$latest - $sram_lead_ps}]
+set stage_ps       30.0
+set stage_um       60.0
+set chain_gap      15.0
 
-proc is_ungated {net root} {
-  while {$net ne $root} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 1
-}
-
-set leaves {}
+set band_floor 1e9
 foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      if {[is_ungated $net $root]} {
-        lassign [$inst getLocation] x y
-        lappend leaves [list $net $x $y]
-      }
-      break
-    }
+  if {[[$inst getMaster] isBlock]} {
+    set band_floor [expr {min($band_floor, [[$inst getBBox] yMin])}]
   }
 }
-if {[llength $leaves] == 0} {
-  utl::error FLW 992 "No ungated register tree leaves found."
-}
+set band_floor [expr {$band_floor - [ord::microns_to_dbu 3]}]
 
 set by_macro [dict create]
 foreach pin $sram_clock_pins {
   lassign $pin inst_name pin_name
   dict lappend by_macro $inst_name $pin_name
 }
+set taps [ungated_nets $clock_root]
 
-set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-set index 0
-dict for {inst_name pin_names} $by_macro {
-  set macro [$block findInst $inst_name]
-  set box   [[$macro findITerm [lindex $pin_names 0]] getBBox]
-  set best  ""
-  set least 0
-  foreach leaf $leaves {
-    lassign $leaf net x y
-    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-    if {$best eq "" || $distance < $least} {
-      set best  $net
-      set least $distance
+proc build_chain {macro pin_names goal} {
+  global block taps tree_master stage_ps stage_um band_floor
+  set box    [[$macro findITerm [lindex $pin_names 0]] getBBox]
+  set side   [expr {[$box xMin] > ([[$macro getBBox] xMin] + [[$macro getBBox] xMax]) / 2 ? 1 : -1}]
+  set end_x  [expr {[$box xMin] + $side * [ord::microns_to_dbu 2]}]
+  set end_y  [$box yMin]
+
+  # Tap nearest in arrival to the goal, counting one stage per 60 um
+  set best ""
+  set best_cost 1e9
+  foreach tap $taps {
+    lassign $tap net arrival x y
+    set length [expr {abs($y - $band_floor) + abs($end_x - $x) + abs($end_y - $band_floor)}]
+    set stages [expr {1 + int(ceil([ord::dbu_to_microns $length] / $stage_um))}]
+    set cost   [expr {abs($arrival + $stages * $stage_ps - $goal)}]
+    if {$cost < $best_cost} {
+      set best      [list $net $x $y $stages]
+      set best_cost $cost
     }
   }
+  lassign $best net x y stages
 
-  set net    [odb::dbNet_create $block "sram_clock_$index"]
-  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $net
-  foreach pin_name $pin_names {
-    [$macro findITerm $pin_name] connect $net
+  # Down or up to the band floor, across to the channel, then along it
+  set points [list [list $x $y] [list $x $band_floor] [list $end_x $band_floor] [list $end_x $end_y]]
+  set total 0
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    set total [expr {$total + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
   }
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 993 "$inst_name [join $pin_names /] buffered from [$best getName], [ord::dbu_to_microns $least] um away."
-  incr index
+
+  set chain_net [odb::dbNet_create $block "sram_clock_[plain_name $macro]_net_$stages"]
+  $chain_net setSigType CLOCK
+  foreach name $pin_names {
+    set pin [$macro findITerm $name]
+    $pin disconnect
+    $pin connect $chain_net
+  }
+  set cells {}
+  for {set k $stages} {$k >= 1} {incr k -1} {
+    # Buffer k stands a fraction k/stages along the path
+    set walk [expr {$total * $k / $stages}]
+    set at   [lindex $points 0]
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+      set leg [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+      if {$walk <= $leg} {
+        set fraction [expr {$leg == 0 ? 0.0 : double($walk) / $leg}]
+        set at [list [expr {int([lindex $a 0] + $fraction * ([lindex $b 0] - [lindex $a 0]))}] \
+                     [expr {int([lindex $a 1] + $fraction * ([lindex $b 1] - [lindex $a 1]))}]]
+        break
+      }
+      set walk [expr {$walk - $leg}]
+      set at $b
+    }
+    set cell [odb::dbInst_create $block $tree_master "sram_clock_[plain_name $macro]_$k"]
+    [$cell findITerm Y] connect $chain_net
+    set chain_net [odb::dbNet_create $block "sram_clock_[plain_name $macro]_net_[expr {$k - 1}]"]
+    $chain_net setSigType CLOCK
+    [$cell findITerm A] connect $chain_net
+    $cell setLocation {*}$at
+    $cell setPlacementStatus PLACED
+    lappend cells $cell
+  }
+
+  # The first net of the chain is the tap itself
+  foreach iterm [$chain_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbNet_destroy $chain_net
+  return $cells
 }
-detailed_placement
+
+proc remove_chain {macro pin_names cells} {
+  set tap [[[lindex $cells end] findITerm A] getNet]
+  foreach name $pin_names {
+    set pin [$macro findITerm $name]
+    $pin disconnect
+    $pin connect $tap
+  }
+  foreach cell $cells {
+    set below [output_net $cell]
+    odb::dbInst_destroy $cell
+    if {$below ne "" && [$below getITermCount] == 0} {
+      odb::dbNet_destroy $below
+    }
+  }
+}
+
+set chains [dict create]
+set goals  [dict create]
+dict for {inst_name pin_names} $by_macro {
+  dict set goals  $inst_name [expr {$sram_latest - $chain_gap}]
+  dict set chains $inst_name [build_chain [$block findInst $inst_name] $pin_names [dict get $goals $inst_name]]
+}
+for {set attempt 0} {$attempt < 3} {incr attempt} {
+  detailed_placement
+  estimate_parasitics -placement
+  set late 0
+  dict for {inst_name pin_names} $by_macro {
+    set macro   [$block findInst $inst_name]
+    set arrival [get_property [get_pins "[plain_name $macro]/[lindex $pin_names 0]"] arrival_max_rise]
+    if {$arrival > $sram_latest} {
+      remove_chain $macro $pin_names [dict get $chains $inst_name]
+      dict set goals  $inst_name [expr {[dict get $goals $inst_name] - ($arrival - $sram_latest) - $chain_gap}]
+      dict set chains $inst_name [build_chain $macro $pin_names [dict get $goals $inst_name]]
+      incr late
+    }
+  }
+  if {$late == 0} {
+    break
+  }
+}
+dict for {inst_name cells} $chains {
+  utl::info FLW 993 "[string map {\\ {}} $inst_name] clocked through a chain of [llength $cells] buffers."
+}
+
+# ---------------------------------------------------------------------------
+# Balance
+# ---------------------------------------------------------------------------
+# Every register is brought within the window below the latest one, and
+# every SRAM within its own window before that. A delay cell (about 25 ps)
+# goes in front of the highest buffer, gate or lone sink whose sinks can all
+# take it whole. The rest is trimmed in steps of about 5 ps, by giving such
+# a buffer the LVT twin of its SLVT cell. The arrivals are measured after
+# each round, and a change that left its sinks past their window is undone
+# and not tried again there.
+set window_ps 15.0
+set changes   {}
+set blocked   [dict create]
+
+# Room a change has below the latest register and the latest SRAM, and
+# whether its sinks reach below their windows
+proc headroom {span} {
+  global latest sram_latest
+  lassign $span low high sram_low sram_high
+  return [expr {min($latest - $high, $sram_latest - $sram_high)}]
+}
+
+proc needs_delay {span} {
+  global latest sram_latest window_ps sram_window_ps
+  lassign $span low high sram_low sram_high
+  return [expr {$low < $latest - $window_ps || $sram_low < $sram_latest - $sram_window_ps}]
+}
+
+proc balance {net step action} {
+  global spans arrivals changes blocked
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $spans $iterm]} {
+      set span  [lrange [dict get $spans $iterm] 0 3]
+      set below [lindex [dict get $spans $iterm] 4]
+    } elseif {[dict exists $arrivals $iterm] && $action eq "add_delay_cell"} {
+      set span  [sink_span $iterm [dict get $arrivals $iterm]]
+      set below ""
+    } else {
+      continue
+    }
+    if {![needs_delay $span]} {
+      continue
+    }
+    set undo ""
+    if {[headroom $span] >= $step && ![dict exists $blocked $iterm]} {
+      set undo [$action $iterm]
+    }
+    if {$undo ne ""} {
+      lappend changes [list $iterm $undo]
+      incr count
+    } elseif {$below ne ""} {
+      incr count [balance $below $step $action]
+    }
+  }
+  return $count
+}
+
+proc add_delay_cell {iterm} {
+  global delay_master
+  lassign [[$iterm getInst] getLocation] x y
+  set buffer [insert_clock_buffer $iterm $delay_master $x $y clock_balance]
+  return [list remove_clock_buffer $buffer]
+}
+
+proc slower_twin {iterm} {
+  set inst   [$iterm getInst]
+  set master [$inst getMaster]
+  if {![string match BUF*_SL [$master getName]]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster "[string range [$master getName] 0 end-2]L"]
+  if {$twin eq "NULL"} {
+    return ""
+  }
+  $inst swapMaster $twin
+  return [list $inst swapMaster $master]
+}
+
+# Changes whose sinks went past the latest register or SRAM
+proc undo_late {list} {
+  global spans arrivals blocked
+  set undone 0
+  foreach change $list {
+    lassign $change iterm undo
+    if {[dict exists $spans $iterm]} {
+      set span [lrange [dict get $spans $iterm] 0 3]
+    } elseif {[dict exists $arrivals $iterm]} {
+      set span [sink_span $iterm [dict get $arrivals $iterm]]
+    } else {
+      continue
+    }
+    if {[headroom $span] < -1.0} {
+      {*}$undo
+      dict set blocked $iterm 1
+      incr undone
+    }
+  }
+  return $undone
+}
+
+set rounds 0
+set total  [dict create add_delay_cell 0 slower_twin 0]
+foreach {step action} {25.0 add_delay_cell 5.0 slower_twin} {
+  for {set round 0} {$round < 8} {incr round} {
+    measure
+    if {[undo_late $changes] > 0} {
+      measure
+    }
+    set changes {}
+    set changed [balance $clock_root $step $action]
+    if {$changed == 0} {
+      break
+    }
+    dict incr total $action $changed
+    incr rounds
+
+    # The delay cells stand on the cells they feed until they are legalized
+    detailed_placement
+  }
+}
+measure
+if {[undo_late $changes] > 0} {
+  measure
+}
+
+# The tree is held in place from here on. Legalizing around the hold
+# buffers otherwise pulls the delay cells apart and makes them slower.
+set held 0
+foreach inst [$block getInsts] {
+  set below [output_net $inst]
+  if {$below ne "" && [$below getSigType] eq "CLOCK"} {
+    $inst setPlacementStatus FIRM
+    incr held
+  }
+}
+lassign [subtree_span $clock_root] low high sram_low sram_high
+set earliest [expr {min($low, $sram_low)}]
+set latest   [expr {max($high, $sram_high)}]
+utl::info FLW 995 [format "Balance: %d delay cells and %d LVT twins in %d rounds, %d tree cells held, sinks %.1f to %.1f ps." \
+                     [dict get $total add_delay_cell] [dict get $total slower_twin] $rounds $held $earliest $latest]
 
 # ---------------------------------------------------------------------------
 # Timing repair

@@ -9,10 +9,14 @@ global sram_clock_pins
 # estimate is over twice the real resistance
 set_wire_rc -clock -layer M5
 
-# The tree builder would give the SRAMs a macro tree of their own, clocked
-# well ahead of the flops. Their clock pins leave the clock net here and
-# join the register tree once it is built.
-set block     [ord::get_db_block]
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# SRAM clock pins
+# ---------------------------------------------------------------------------
+# The tree builder would give the SRAMs a tree of their own, clocked well
+# ahead of the flops. Their clock pins leave the clock net here and join
+# the register tree once it is built.
 set clock_net [[$block findBTerm clk] getNet]
 set sram_clock_pins {}
 foreach iterm [$clock_net getITerms] {

@@ -16,6 +16,9 @@ Run    Commit    Stage reached                               WNS      TNS      H
 02.5   1d7f9fe   placement, ``make ci-flow``                 -22.0    -35.4    -12.5   n/a       n/a    65,995  20,060
 03     c6c315d   placement, frozen RTL                       -30.4    -632     -10.9   n/a       n/a    65,807  n/a
 04     1d7f9fe   detailed route, stopped at iteration 1      +1.4     0        +4.2    0         24,530 77,116  n/a
+05.1   1d7f9fe   clock tree and repair, scratch               +0.8     0        +1.8    n/a       n/a    72,163  n/a
+05.2   1d7f9fe   clock tree and repair, scratch               +1.5     0        +2.1    n/a       n/a    71,930  n/a
+05.3   1d7f9fe   clock tree and repair, scratch               +1.5     0        +3.1    n/a       n/a    72,284  n/a
 =====  ========  ==========================================  =======  =======  ======  ========  =====  ======  =========
 
 Records:
@@ -24,3 +27,4 @@ Records:
 - ``02_first_placement.rst``: the first placements and the fixes between them.
 - ``03_frozen_placement.rst``: placement of the frozen RTL and its outline.
 - ``04_first_route.rst``: the first clock tree and route, stopped in detailed routing.
+- ``05_clock_tree.rst``: the clock tree reworked against the plan's skew and insertion targets.
