@@ -40,7 +40,7 @@ The last column names the test or run that covers the finding, and its state.
      - Scan ports without a budget in ``func``, functional ports without one in ``shift``: 16 unconstrained ports.
      - high
      - Scan ports carry 500 ps in ``func`` and 3.0 ns in ``shift``; functional budgets hold in both modes.
-     - ``signoff run --early`` in CI, both modes; not yet run
+     - ``signoff run --early`` in CI, both modes: constrained and sdc pass (commit f28cbad, clean clone)
    * - R5
      - ``rst_n`` low for 20 cycles while the broadcast runs. A reset on the feedthrough's valid loses about 20 beats.
      - medium
@@ -56,12 +56,12 @@ The last column names the test or run that covers the finding, and its state.
      - The cell estimate was 1.6 times too large, so 53% gives about 215 x 144 um, and the planned bands did not fit.
      - high
      - Two rows per bit, outline from the first synthesis with scan flops, vertical budget checked at first placement.
-     - floorplan check in CI, first placement record; not yet run
+     - floorplan check in CI (53.04%, 1.501, bands and keep-outs) and runs 02 and 03; pass
    * - R8
      - Macros, channels and broadcast columns in the north band add to 235 um against a core of 215 to 230 um.
      - medium
      - Broadcast below the macro band, interpolator in the middle band, shared channels (about 178 um).
-     - floorplan check in CI, placed picture; not yet run
+     - floorplan check in CI (macro positions, orientations, pin sides), placed picture in runs/; pass
    * - R9
      - A 126-bit coefficient word cannot be read through 72 bits of read data.
      - medium
@@ -71,7 +71,7 @@ The last column names the test or run that covers the finding, and its state.
      - The lane count rule can pick seven lanes against a middle band drawn for six; staging flops were undercounted.
      - medium
      - ``LANES`` chosen from the placed count after placement repair, middle band redrawn for it.
-     - first synthesis and placement record; not yet run
+     - runs 01 and 02: 67,728 cells synthesized, 65,995 placed at six lanes; six lanes kept
    * - S1
      - One sum per row cannot give both the history current (A - P) and the incident wave (2i + P): two (A, P) pairs
        with equal A - P give different waves.
