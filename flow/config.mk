@@ -98,7 +98,7 @@ export POST_CTS_TCL           = flow/cts_post.tcl
 
 # The specification's 8 ps of hold uncertainty is in the SDC already, so the
 # margin only covers placement parasitics against extraction. On the
-# balanced tree 5 ps cost 2,958 hold buffers and 10 ps cost 4,222.
+# balanced tree 5 ps cost 4,882 hold buffers and 10 ps cost 7,149.
 export HOLD_SLACK_MARGIN      = 5
 
 # ---------------------------------------------------------------------------

@@ -5,7 +5,7 @@
 # Hooks are sourced inside a procedure, so what the procedures below share
 # is global
 global sram_clock_pins block clock_root delay_master tree_master inserted
-global arrivals spans latest sram_latest window_ps sram_window_ps
+global arrivals spans latest window_ps
 global taps stage_ps stage_um band_floor changes blocked
 
 set block      [ord::get_db_block]
@@ -64,7 +64,7 @@ proc sink_arrival {iterm} {
   set name  "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
   set value [get_property [get_pins $name] arrival_max_rise]
   if {![string is double -strict $value] || abs($value) > 1e6} {
-    utl::error FLW 996 "No clock arrival at $name."
+    utl::error FLW 998 "No clock arrival at $name."
   }
   return $value
 }
@@ -203,22 +203,14 @@ utl::info FLW 994 [format "%d delay buffers of the tree builder removed, registe
 # ---------------------------------------------------------------------------
 # SRAM clock pins
 # ---------------------------------------------------------------------------
-# The SRAM clock pins stand at the north edge, up to 160 um from the port
+# The SRAM clock pins stand at the north edge, 120 to 160 um above the port
 # and far from any register leaf. Each SRAM gets its own chain of tree
 # buffers, every 60 um along the channel beside it, from the tree net whose
 # arrival leaves the chain ending early. A chain that ends late is built
 # again from an earlier net, and the balance below delays the early ones.
-#
-# The SRAMs are clocked at the early end of the skew window, 18 to 26 ps
-# before the latest register. Their inputs need 50 ps of hold at every
-# corner, which would otherwise cost about five hold buffers an input, and
-# the registers that feed them stand beside the macros with setup to spare.
-set sram_lead_ps   18.0
-set sram_window_ps 8.0
-set sram_latest    [expr {$latest - $sram_lead_ps}]
-set stage_ps       30.0
-set stage_um       60.0
-set chain_gap      15.0
+set stage_ps  30.0
+set stage_um  60.0
+set chain_gap 15.0
 
 set band_floor 1e9
 foreach inst [$block getInsts] {
@@ -325,7 +317,7 @@ proc remove_chain {macro pin_names cells} {
 set chains [dict create]
 set goals  [dict create]
 dict for {inst_name pin_names} $by_macro {
-  dict set goals  $inst_name [expr {$sram_latest - $chain_gap}]
+  dict set goals  $inst_name [expr {$latest - $chain_gap}]
   dict set chains $inst_name [build_chain [$block findInst $inst_name] $pin_names [dict get $goals $inst_name]]
 }
 for {set attempt 0} {$attempt < 3} {incr attempt} {
@@ -335,9 +327,9 @@ for {set attempt 0} {$attempt < 3} {incr attempt} {
   dict for {inst_name pin_names} $by_macro {
     set macro   [$block findInst $inst_name]
     set arrival [get_property [get_pins "[plain_name $macro]/[lindex $pin_names 0]"] arrival_max_rise]
-    if {$arrival > $sram_latest} {
+    if {$arrival > $latest} {
       remove_chain $macro $pin_names [dict get $chains $inst_name]
-      dict set goals  $inst_name [expr {[dict get $goals $inst_name] - ($arrival - $sram_latest) - $chain_gap}]
+      dict set goals  $inst_name [expr {[dict get $goals $inst_name] - ($arrival - $latest) - $chain_gap}]
       dict set chains $inst_name [build_chain $macro $pin_names [dict get $goals $inst_name]]
       incr late
     }
@@ -353,29 +345,28 @@ dict for {inst_name cells} $chains {
 # ---------------------------------------------------------------------------
 # Balance
 # ---------------------------------------------------------------------------
-# Every register is brought within the window below the latest one, and
-# every SRAM within its own window before that. A delay cell (about 25 ps)
-# goes in front of the highest buffer, gate or lone sink whose sinks can all
-# take it whole. The rest is trimmed in steps of about 5 ps, by giving such
-# a buffer the LVT twin of its SLVT cell. The arrivals are measured after
-# each round, and a change that left its sinks past their window is undone
-# and not tried again there.
+# Every register and SRAM is brought within the window below the latest
+# register. A delay cell (about 25 ps) goes in front of the highest buffer,
+# gate or lone sink whose sinks can all take it whole. The rest is trimmed
+# in steps of about 5 ps, by giving such a buffer the LVT twin of its SLVT
+# cell. The arrivals are measured after each round, and a change that left
+# its sinks past the latest register is undone and not tried again there.
 set window_ps 15.0
 set changes   {}
 set blocked   [dict create]
 
-# Room a change has below the latest register and the latest SRAM, and
-# whether its sinks reach below their windows
+# Room a change has below the latest register, and whether its sinks reach
+# below the window
 proc headroom {span} {
-  global latest sram_latest
+  global latest
   lassign $span low high sram_low sram_high
-  return [expr {min($latest - $high, $sram_latest - $sram_high)}]
+  return [expr {$latest - max($high, $sram_high)}]
 }
 
 proc needs_delay {span} {
-  global latest sram_latest window_ps sram_window_ps
+  global latest window_ps
   lassign $span low high sram_low sram_high
-  return [expr {$low < $latest - $window_ps || $sram_low < $sram_latest - $sram_window_ps}]
+  return [expr {min($low, $sram_low) < $latest - $window_ps}]
 }
 
 proc balance {net step action} {
@@ -429,7 +420,7 @@ proc slower_twin {iterm} {
   return [list $inst swapMaster $master]
 }
 
-# Changes whose sinks went past the latest register or SRAM
+# Changes whose sinks went past the latest register
 proc undo_late {list} {
   global spans arrivals blocked
   set undone 0
@@ -489,7 +480,7 @@ foreach inst [$block getInsts] {
 lassign [subtree_span $clock_root] low high sram_low sram_high
 set earliest [expr {min($low, $sram_low)}]
 set latest   [expr {max($high, $sram_high)}]
-utl::info FLW 995 [format "Balance: %d delay cells and %d LVT twins in %d rounds, %d tree cells held, sinks %.1f to %.1f ps." \
+utl::info FLW 997 [format "Balance: %d delay cells and %d LVT twins in %d rounds, %d tree cells held, sinks %.1f to %.1f ps." \
                      [dict get $total add_delay_cell] [dict get $total slower_twin] $rounds $held $earliest $latest]
 
 # ---------------------------------------------------------------------------

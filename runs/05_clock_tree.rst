@@ -42,6 +42,8 @@ Run    Change                                                Skew      Latest   
 05.2   SRAMs at the early end of the window                  66.8      348.2        4,578   +1.5     +2.1     71,930
 05.3   each balance round legalized before it is measured,   25.8      332.0        4,613   +1.5     +3.1     72,284
        tree cells held before repair
+05.4   SRAM chains judged on their own                       25.9      332.0        4,627   +1.5     +4.8     72,308
+05.5   SRAMs in the registers' window, SRAM-early logic out  26.2      332.1        4,791   +1.3     +2.4     72,419
 =====  ====================================================  ========  ===========  ======  =======  =======  ======
 
 In run 05.1 the balance overshot: a BUFx2 in front of a clock gate adds 29 ps rather than 25, and hold repair and its
@@ -53,11 +55,12 @@ margin, decides most of the hold buffers: repair alone on a tree with 29.4 ps of
 4 State and What Is Open
 ========================
 
-Run 05.3 met the skew target (``Skew: 25.8 ps (target 30 ps)``) and kept its figures through the repair, but missed
-insertion (``FAIL insertion delay 332.0 ps is over the target of 300 ps``). In it the state SRAMs ended at 322 to 327 ps
-instead of 306 to 314 ps, because a delay cell in front of a buffer whose sinks mix registers and an SRAM chain was judged
-against the latest register only, so the SRAM inputs kept their hold misses (4,613 buffers against 2,958 on a trial tree).
-The committed post hook carries the fix for that and is the version of run 05.4, which had not finished when the session
-ended, so no figure is given for it. The natural latest register (the sample buffer's next-line gate, 299 flops over
-120 x 60 um, and the lane 0 gate) sits at 325 to 329 ps with SLVT buffers, so the 300 ps target needs those gated trees
-split or their gates moved, not more balance. The insertion target stands in ``signoff/pending``.
+The committed scripts are those of run 05.5: skew 26.2 ps across all sinks, SRAMs included (plan 30 ps), and the latest sink
+at 332.1 ps (plan 300 ps), from placement parasitics only; skew at FF was not checked. Moving the SRAMs 16 to 20 ps earlier
+(run 05.4) did not change the hold count (4,613 to 4,627), so that logic was taken out. About 2,050 hold buffers end on scan
+inputs and long chains sit in front of SRAM inputs, which need 50 ps of hold; a trial with the kit's HB hold cells allowed
+(the don't-use list bars them) gave 2,958 at a 5 ps margin, against 4,882 without them. The tree buffers are SLVT, where
+the plan names LVT for clock buffers; SLVT is 5.2% of cells against the 32% limit. Before any balance the latest register
+already sits at 331 ps with SLVT buffers (381 ps with LVT), set by the widest gated trees (the sample buffer's next-line gate,
+the ingress beat gate, and lane 0, whose gate also clocks control flops 140 um away), so the 300 ps target needs those
+registers placed together or their gates duplicated per region. The insertion target stands in ``signoff/pending``.

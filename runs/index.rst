@@ -19,6 +19,7 @@ Run    Commit    Stage reached                               WNS      TNS      H
 05.1   1d7f9fe   clock tree and repair, scratch               +0.8     0        +1.8    n/a       n/a    72,163  n/a
 05.2   1d7f9fe   clock tree and repair, scratch               +1.5     0        +2.1    n/a       n/a    71,930  n/a
 05.3   1d7f9fe   clock tree and repair, scratch               +1.5     0        +3.1    n/a       n/a    72,284  n/a
+05.5   1d7f9fe   clock tree and repair, scratch               +1.3     0        +2.4    n/a       n/a    72,419  n/a
 =====  ========  ==========================================  =======  =======  ======  ========  =====  ======  =========
 
 Records:

@@ -28,7 +28,7 @@ off: the routed database and the full `signoff run` are still open, and every mi
 | Placed standard cells | about 48,000 (estimate) | 65,807 | `c6c315d`, run 03 |
 | SLVT share of cells | at most 32% | 4.0% placed | `c6c315d`, run 03 |
 | Setup and hold slack, routed, both modes, SS and FF | 0 ps | open: no routed database yet; +1.4 ps and +4.2 ps after global route | `1d7f9fe`, run 04 |
-| Clock skew and insertion at SS (plan) | 30 ps, 300 ps | skew 25.8 ps met; insertion 332 ps open (scratch tree; 183 ps and 489 ps on the first tree) | `1d7f9fe`, runs 05.3 and 04 |
+| Clock skew and insertion at SS (plan) | 30 ps, 300 ps | skew 26.2 ps met; insertion 332 ps open (scratch tree; 183 ps and 489 ps on the first tree) | `1d7f9fe`, runs 05.5 and 04 |
 | Static IR drop per rail | at most 3% | open: not yet run | |
 | Slice check on the routed database | pass | pass on the placed database; routed open | `adf91fd`, run 02.5 |
 
