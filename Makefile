@@ -104,7 +104,7 @@ test-flow-checks:
 # final database and netlist. Every part runs, and any failure fails the target.
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF) || status=1; \
+	signoff run $(SIGNOFF) -D build=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory check-layout LAYOUT_ODB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan PLACED=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \

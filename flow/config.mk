@@ -107,3 +107,8 @@ export HOLD_SLACK_MARGIN      = 5
 # M8 and M9 carry only the supply straps
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = flow/grt_layers.tcl
+
+# A violation report after every detailed-route pass, so that the map can be
+# read from the first pass on; the other arguments are the flow's defaults
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1

@@ -5,10 +5,14 @@
 include = ["signoff/fdl_unit.limits.toml", "signoff/fdl_unit.bumps.toml"]
 design  = "design.json"
 
+# The flow's work folder, as BUILD in the Makefile
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/fdl_unit/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/fdl_unit/base/6_final.odb"
-gds   = "build/flow/results/asap7/fdl_unit/base/6_final.gds"
+synth = "$build/results/asap7/fdl_unit/base/1_2_yosys.v"
+odb   = "$build/results/asap7/fdl_unit/base/6_final.odb"
+gds   = "$build/results/asap7/fdl_unit/base/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
