@@ -5,6 +5,10 @@
 include = ["signoff/fdl_unit.limits.toml", "signoff/fdl_unit.bumps.toml"]
 design  = "design.json"
 
+# The routed block has some 77,000 cells: every tool gets three times its
+# stock time-out
+patience = 3
+
 # The flow's work folder, as BUILD in the Makefile
 [vars]
 build = "build/flow"
