@@ -23,7 +23,7 @@ RESULTS = $(BUILD)/results/asap7/fdl_unit/base
 PLACED  = $(RESULTS)/3_place.odb
 CHECKS  = $(BUILD)/checks
 
-.PHONY: synth floorplan place cts route final picture bumps
+.PHONY: synth floorplan place cts route final picture layout-picture bumps
 .PHONY: ci-flow check-floorplan test-check-floorplan test-flow-checks signoff
 
 # ---------------------------------------------------------------------------
@@ -45,6 +45,13 @@ picture: place
 	PICTURE_ODB=$(PLACED) PICTURE_BOXES=$(CHECKS)/placed.boxes \
 	  openroad -no_init -exit flow/picture.tcl
 	$(PYTHON_EXE) flow/picture.py $(CHECKS)/placed.boxes $(BUILD)/placed.png
+
+# Picture of the routed layout from the GDS, with the platform's layer colours
+LAYOUT_GDS ?= $(RESULTS)/6_final.gds
+layout-picture:
+	mkdir -p $(CHECKS)
+	$(PYTHON_EXE) scripts/layout_picture.py $(LAYOUT_GDS) \
+	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(BUILD)/routed.png 1000
 
 # Feed points of the IR-drop analysis under the bump pads, written from the
 # grid into the sign-off configuration whenever the outline changes
@@ -113,4 +120,4 @@ signoff: final
 # ---------------------------------------------------------------------------
 # Project checks
 # ---------------------------------------------------------------------------
-include mk/project.mk mk/verify.mk mk/checks.mk
+include mk/project.mk mk/verify.mk mk/checks.mk mk/eco.mk

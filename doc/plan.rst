@@ -206,8 +206,14 @@ layer, and the SRAM clock pins are joined to the register tree after it is built
 insertion delay at SS, and registers on port paths within 30 ps of the mean arrival.
 
 The design has eight scan chains of about equal length, stitched by location after global placement. ASAP7 scan flops have
-only QN, so the chains invert and the scan test accounts for it. Standard cells use LVT first (flops and clock buffers),
-with SLVT allowed up to 32% of the cell count.
+only QN, so the chains invert and the scan test accounts for it. Standard cells use LVT first (flops and logic), with SLVT
+allowed up to 32% of the cell count.
+
+The clock tree departs from the first plan in its buffer: it is built from SLVT BUFx12 with M5 clock wires, because LVT
+buffers left the latest register at 381 ps against 331 ps with SLVT (run 05). The tree builder's delay buffers are taken
+out after it runs; each SRAM gets its own chain of tree buffers from the ungated net, and every sink is balanced against
+measured SS arrivals with BUFx2 delay cells and LVT twins of tree buffers. For hold
+repair the kit's HB hold cells stay barred, since the don't-use list takes out every ``*xp*`` cell.
 
 10 Size
 =======

@@ -9,14 +9,16 @@ design  = "design.json"
 # stock time-out
 patience = 3
 
-# The flow's work folder, as BUILD in the Makefile
+# The flow's work folder, as BUILD in the Makefile, and the flow variant of
+# the layout: base, or eco after a timing ECO round (mk/eco.mk)
 [vars]
-build = "build/flow"
+build   = "build/flow"
+variant = "base"
 
 [files]
 synth = "$build/results/asap7/fdl_unit/base/1_2_yosys.v"
-odb   = "$build/results/asap7/fdl_unit/base/6_final.odb"
-gds   = "$build/results/asap7/fdl_unit/base/6_final.gds"
+odb   = "$build/results/asap7/fdl_unit/$variant/6_final.odb"
+gds   = "$build/results/asap7/fdl_unit/$variant/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes

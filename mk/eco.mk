@@ -1,0 +1,38 @@
+# ---------------------------------------------------------------------------
+# eco.mk : timing ECO on the routed database, as a stage of its own
+# ---------------------------------------------------------------------------
+# One round reads the routed database of ECO_FROM (5_route.odb, fill cells
+# in) and the parasitics that a sign-off run extracted from it, repairs
+# setup and hold, routes the changed nets again and writes 5_route.odb of the
+# variant ECO_VARIANT; eco-final then runs the flow's fill, final report and
+# GDS steps on it. Sign-off reads it with -D variant=$(ECO_VARIANT).
+#   make eco ECO_SIGNOFF=build/signoff/full
+#   make eco-final
+ECO_VARIANT      ?= eco
+ECO_FROM         ?= $(RESULTS)
+ECO_SIGNOFF      ?= build/signoff/full
+ECO_SPEF_SLOW    ?= $(firstword $(wildcard $(ECO_SIGNOFF)/parasitics/*ss*.spef $(ECO_SIGNOFF)/parasitics/*slow*.spef))
+ECO_SPEF_FAST    ?= $(firstword $(wildcard $(ECO_SIGNOFF)/parasitics/*ff*.spef $(ECO_SIGNOFF)/parasitics/*fast*.spef))
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN  ?= 3
+ECO_RESULTS       = $(BUILD)/results/asap7/fdl_unit/$(ECO_VARIANT)
+ECO_LOG           = $(BUILD)/logs/asap7/fdl_unit/$(ECO_VARIANT)/eco.log
+
+.PHONY: eco eco-final
+
+eco:
+	@test -n "$(ECO_SPEF_SLOW)" -a -n "$(ECO_SPEF_FAST)" || \
+	  { echo "FAIL no SPEF of both corners in $(ECO_SIGNOFF)/parasitics"; false; }
+	rm -rf $(ECO_RESULTS) $(dir $(ECO_LOG))
+	mkdir -p $(ECO_RESULTS)
+	ECO_IN_ODB=$(abspath $(ECO_FROM)/5_route.odb) ECO_IN_SDC=$(abspath $(ECO_FROM)/5_route.sdc) \
+	ECO_OUT_ODB=$(abspath $(ECO_RESULTS)/5_route.odb) ECO_OUT_SDC=$(abspath $(ECO_RESULTS)/5_route.sdc) \
+	ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco
+	@grep -q '^ECO: wrote ' $(ECO_LOG) || { echo "FAIL the ECO round did not finish, see $(ECO_LOG)"; false; }
+	@test -f $(ECO_RESULTS)/5_route.odb -a -f $(ECO_RESULTS)/5_route.sdc
+
+eco-final:
+	@test -f $(ECO_RESULTS)/5_route.odb || { echo "FAIL no ECO database $(ECO_RESULTS)/5_route.odb"; false; }
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
