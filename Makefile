@@ -73,7 +73,8 @@ check-floorplan:
 	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(PLACED) SETTINGS=flow/config.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 
-# The floorplan check must fail on a wrong setting and on a moved macro
+# The floorplan check must fail on a wrong setting, on a moved macro and on a
+# signal wire above M7
 test-check-floorplan:
 	mkdir -p $(CHECKS)
 	! FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(PLACED) \
@@ -86,7 +87,13 @@ test-check-floorplan:
 	  SETTINGS=flow/config.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl > $(CHECKS)/moved_macro.log
 	grep -q 'FAIL ring_ram_1 is .* um east of ring_ram_0' $(CHECKS)/moved_macro.log
-	@echo "test-check-floorplan: both bad inputs failed as they must"
+	IN_ODB=$(PLACED) OUT_ODB=$(CHECKS)/high_wire.odb \
+	  openroad -no_init -exit tests/cases/floorplan_high_wire.tcl
+	! FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(CHECKS)/high_wire.odb \
+	  SETTINGS=flow/config.mk \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(CHECKS)/high_wire.log
+	grep -q 'FAIL 1 signal nets are routed above M7' $(CHECKS)/high_wire.log
+	@echo "test-check-floorplan: all three bad inputs failed as they must"
 
 # Each of the flow's own checks must stop on a planted fault
 FLOW_FAULTS = unmatched_port:FLW-0970 unconstrained_output:FLW-0971 \

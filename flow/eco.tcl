@@ -4,7 +4,8 @@
 # Run through ORFS's environment by 'make eco' (mk/eco.mk). One round:
 #   1. read the routed database, the SDC, both corners' Liberty, and the
 #      parasitics of the sign-off extraction, one SPEF for each corner;
-#   2. take the fill cells out and repair setup, then hold, with margins;
+#   2. take the fill cells out and repair slew and load, then setup, then
+#      hold, with margins;
 #   3. legalize only the new and resized cells: every cell that was there
 #      before and kept its master is LOCKED during detailed placement;
 #   4. drop the wires of every net whose pins changed or moved, route those
@@ -33,6 +34,19 @@ foreach name {ECO_IN_ODB ECO_IN_SDC ECO_SPEF_SLOW ECO_SPEF_FAST} {
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_IN_ODB)
+
+# Scan port buffers stitched by earlier versions of flow/scan_stitch.tcl carry
+# bare brackets (scan_buffer_scan_in[0]), which read as bus bits, so their
+# extracted parasitics were not annotated: rename them and their nets
+set renamed 0
+foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
+  set name [$object getName]
+  if { [string match {scan_buffer_*\[*} $name] && [string first "\\" $name] < 0 } {
+    $object rename [string map {[ _ ] {}} $name]
+    incr renamed
+  }
+}
+puts "ECO: $renamed scan buffers and nets renamed without brackets"
 read_sdc $::env(ECO_IN_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
@@ -79,6 +93,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+log_cmd repair_design -verbose
 log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 eco_report "after repair, before legalization"

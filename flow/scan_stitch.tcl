@@ -78,7 +78,9 @@ proc port_buffer {port input_net output_net} {
   global block buffer_master
   set bterm [$block findBTerm $port]
   set pin   [[lindex [$bterm getBPins] 0] getBBox]
-  set inst  [odb::dbInst_create $block $buffer_master "scan_buffer_$port"]
+  # No brackets in the name: a net or cell named with bare brackets reads as a
+  # bus bit, so the extracted SPEF (which escapes them) no longer matches it
+  set inst  [odb::dbInst_create $block $buffer_master "scan_buffer_[string map {\[ _ \] {}} $port]"]
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $output_net
   $inst setLocation [$pin xMin] [expr {[$pin yMax] + 1000}]

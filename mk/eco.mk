@@ -11,8 +11,8 @@
 ECO_VARIANT      ?= eco
 ECO_FROM         ?= $(RESULTS)
 ECO_SIGNOFF      ?= build/signoff/full
-ECO_SPEF_SLOW    ?= $(firstword $(wildcard $(ECO_SIGNOFF)/parasitics/*ss*.spef $(ECO_SIGNOFF)/parasitics/*slow*.spef))
-ECO_SPEF_FAST    ?= $(firstword $(wildcard $(ECO_SIGNOFF)/parasitics/*ff*.spef $(ECO_SIGNOFF)/parasitics/*fast*.spef))
+ECO_SPEF_SLOW    ?= $(wildcard $(ECO_SIGNOFF)/parasitics/SS.spef)
+ECO_SPEF_FAST    ?= $(wildcard $(ECO_SIGNOFF)/parasitics/FF.spef)
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN  ?= 3
 ECO_RESULTS       = $(BUILD)/results/asap7/fdl_unit/$(ECO_VARIANT)

@@ -243,17 +243,25 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# Each routed path is walked shape by shape: a via up to M8 shows as the
+# next shape's layer
 set high 0
+set path_itr [odb::dbWirePathItr]
+set path     [odb::dbWirePath]
+set step     [odb::dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
-    if {[$shape isVia]} {
-      set layer [[[$shape getTechVia] getTopLayer] getName]
-    } else {
-      set layer [[$shape getTechLayer] getName]
+  set layers {}
+  $path_itr begin [$net getWire]
+  while {[$path_itr getNextPath $path]} {
+    lappend layers [[$path cget -layer] getName]
+    while {[$path_itr getNextShape $step]} {
+      lappend layers [[$step cget -layer] getName]
     }
+  }
+  foreach layer [lsort -unique $layers] {
     if {$layer ni $allowed} {
       incr high
       break

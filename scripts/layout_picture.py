@@ -2,16 +2,26 @@
 
 Usage: layout_picture.py GDS LYP OUT.png [WIDTH]
 
-The GDS is drawn with the platform's layer properties. Cells are drawn flat
-down to their wires, so the picture shows the macros, the power grid and the
-signal routing. Exits with an error if the GDS has no top cell or the image
-is not written.
+The GDS is drawn with the platform's layer properties, showing only the
+drawn routing layers M2 to M9 and the die area, so the picture shows
+the macros, the power grid and the signal routing; front-end layers would
+cover the core. Exits with an error if the GDS has no top cell, none of the
+layers is found, or the image is not written.
 """
 import os
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
+
+# GDS layer and datatype of M2 to M9 (drawing) and of the die area, with the
+# colour each is drawn in; the supply layers M8 and M9 are drawn as outlines
+SHOWN = {
+    (20, 0): 0x4a7fd0, (30, 0): 0xd04a4a, (40, 0): 0x3fa34d, (50, 0): 0xe08a1e,
+    (60, 0): 0x8e44ad, (70, 0): 0x17a2b8, (80, 0): 0x555555, (90, 0): 0x222222,
+    (235, 5): 0x000000,
+}
+OUTLINE_ONLY = {(80, 0), (90, 0), (235, 5)}
 
 
 def main():
@@ -32,6 +42,23 @@ def main():
     if layout.top_cell() is None:
         sys.exit(f"FAIL {gds} has no top cell")
     view.load_layer_props(lyp)
+    shown = 0
+    node = view.begin_layers()
+    while not node.at_end():
+        props = node.current()
+        info = layout.get_info(props.layer_index()) if props.layer_index() >= 0 else None
+        key = (info.layer, info.datatype) if info is not None else None
+        visible = key in SHOWN
+        props.visible = visible
+        if visible:
+            props.fill_color = SHOWN[key]
+            props.frame_color = SHOWN[key]
+            props.dither_pattern = 1 if key in OUTLINE_ONLY else 0
+            props.transparent = False
+        shown += visible
+        node.next()
+    if shown == 0:
+        sys.exit(f"FAIL none of the routing layers is in {gds}")
     view.max_hier()
     view.zoom_fit()
     box = layout.top_cell().dbbox()

@@ -53,3 +53,23 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped to scan flops and stitched into chains after synthesis"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+# Yellowtail-FDL Interface Specification, section 4: header bits of a history
+# beat that no field names are zero, and the kind field (95:94) takes only
+# the values 0 and 1
+[[allow]]
+what   = "constant_output"
+names  = ["hist_data[84]", "hist_data[85]", "hist_data[86]", "hist_data[87]", "hist_data[88]",
+          "hist_data[89]", "hist_data[90]", "hist_data[91]", "hist_data[92]", "hist_data[93]",
+          "hist_data[95]"]
+reason = "history header bits 93:84 are unnamed and zero, and bit 95 of the kind field is always 0 (interface specification, section 4)"
+
+# Yellowtail-FDL Interface Specification, section 3.1: header bits that no
+# field names are ignored
+[[allow]]
+what   = "unread_input"
+names  = ["smp_data[156]", "smp_data[157]"]
+reason = "sample header bits 157:156 are named by no field and ignored (interface specification, section 3.1)"
