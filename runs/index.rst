@@ -3,8 +3,9 @@ Yellowtail-FDL Runs
 ===================
 
 The runs that decided something are listed below, with the stage each reached. Slack is the worst at the slow corner (SS)
-for setup and at the fast corner (FF) for hold, in ps, with placement estimates of the wires before routing. Cells exclude
-taps and macros. Each run has a record in this folder.
+for setup and the worst at any corner for hold, in ps, with placement estimates of the wires before routing and sign-off's
+extraction after it. Cells exclude taps, fill and macros; the area is the flow's design area, macros included. Each run
+has a record in this folder.
 
 =====  ========  ==========================================  =======  =======  ======  ========  =====  ======  =========
 Run    Commit    Stage reached                               WNS      TNS      Hold    Overflow  DRC    Cells   Area um2
@@ -20,6 +21,7 @@ Run    Commit    Stage reached                               WNS      TNS      H
 05.2   1d7f9fe   clock tree and repair, scratch               +1.5     0        +2.1    n/a       n/a    71,930  n/a
 05.3   1d7f9fe   clock tree and repair, scratch               +1.5     0        +3.1    n/a       n/a    72,284  n/a
 05.5   1d7f9fe   clock tree and repair, scratch               +1.3     0        +2.4    n/a       n/a    72,419  n/a
+06     eaac5f4   GDS and full sign-off, ``make signoff``      -20.3    -554     -16.9   0         0      72,407  20,819
 =====  ========  ==========================================  =======  =======  ======  ========  =====  ======  =========
 
 Records:
@@ -29,3 +31,4 @@ Records:
 - ``03_frozen_placement.rst``: placement of the frozen RTL and its outline.
 - ``04_first_route.rst``: the first clock tree and route, stopped in detailed routing.
 - ``05_clock_tree.rst``: the clock tree reworked against the plan's skew and insertion targets.
+- ``06_clean_signoff.rst``: the frozen RTL from a clean checkout to GDS, the first full sign-off run and its misses.

@@ -8,37 +8,51 @@ register files the states, and one SRAM the coefficients. A 256-bit node-voltage
 fixed latency of two cycles. The block is a flat ASAP7 design at 1.0 GHz, built with OpenROAD-flow-scripts and the project's
 own floorplan, power-grid, scan, slice-placement and clock scripts.
 
-![Placed fdl_unit, run 02.5: macros in the north band, lane and interpolator slices in red, broadcast stages at the west and east edges](runs/placed.png)
+![Routed fdl_unit, run 06: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 cyan, M8 and M9 supply straps in outline; the eight macros in the north band](runs/routed.png)
 
 ## Status
 
 The RTL is frozen at commit `c6c315d`. The frozen outline, from that commit's synthesized netlist at 53% starting
-utilization, is a core of 237.924 x 158.490 um in a die of 240.084 x 160.650 um (38,569.5 um2). The design is not signed
-off: the routed database and the full `signoff run` are still open, and every miss known so far is listed in
-`signoff/pending`. The figures below come from the commits and runs named in the table.
+utilization, is a core of 237.924 x 158.490 um in a die of 240.084 x 160.650 um (38,569.5 um2).
+
+The design is routed and has a GDS, but it is not signed off. `make signoff` was run once from a clean checkout of commit
+`eaac5f4` (run 06): synthesis to GDS, the full `signoff run` in both modes at SS, TT and FF, and the project's own checks
+on the routed database. Sign-off ended `SIGNOFF FAIL` with 22 checks passed, among them drc (0 violations), lvs, routing
+(no router marker, open or short), grid, clocks, sdc, constrained, exceptions, equiv and gatesim. Every miss is listed in
+`signoff/pending`. The figures below come from run 06 (commit `eaac5f4`) unless another run is named.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Lines per timestep (`+test=workload`) | at least 8 | 8 | `c6c315d`, signoff bench on RTL |
-| Line latency (`+test=workload`) | at most 112 cycles | 105 cycles | `c6c315d`, signoff bench on RTL |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `c6c315d`, signoff mutants |
-| Line and branch coverage | 90% | 99.9% and 99.7% | `c6c315d`, signoff coverage |
-| Setup slack at SS, placed, scan and clock gates in | -50 ps or better | -30.4 ps | `c6c315d`, run 03 |
+| Lines per timestep (`+test=workload`) | at least 8 | 8 | `eaac5f4`, run 06 |
+| Line latency (`+test=workload`) | at most 112 cycles | 105 cycles | `eaac5f4`, run 06 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 19 of 20 (95%) | `eaac5f4`, run 06 |
+| Line and branch coverage | 90% | 99.9% and 99.7% | `eaac5f4`, run 06 |
+| Setup slack, routed, both modes, SS | 0 ps | open: -20.3 ps in `func` (64 endpoints), +6.73 ns in `shift` | `eaac5f4`, run 06 |
+| Hold slack, routed, both modes, all corners | 0 ps | open: -16.9 ps on a scan input path (12 endpoints at FF) | `eaac5f4`, run 06 |
+| Slew, both modes (SDC limit) | at most 320 ps | open: 35 pins over at SS, 101 at FF, worst 381 ps | `eaac5f4`, run 06 |
+| DRC, LVS, router markers | none | 0 violations, LVS pass, 0 markers | `eaac5f4`, run 06 |
+| Static IR drop per rail | at most 3% | open: the power check did not run (SPEF names, see pending) | `eaac5f4`, run 06 |
+| Clock skew and insertion at SS (plan) | 30 ps, 300 ps | own check on the routed database: 31.2 ps and 335.3 ps, both open; sign-off's skew 28.7 ps | `eaac5f4`, run 06 |
 | Starting utilization and aspect ratio | 53%, 1.5:1 | 53.04%, 1.501 | `c6c315d`, run 03 |
-| Placed standard cells | about 48,000 (estimate) | 65,807 | `c6c315d`, run 03 |
-| SLVT share of cells | at most 32% | 4.0% placed | `c6c315d`, run 03 |
-| Setup and hold slack, routed, both modes, SS and FF | 0 ps | open: no routed database yet; +1.4 ps and +4.2 ps after global route | `1d7f9fe`, run 04 |
-| Clock skew and insertion at SS (plan) | 30 ps, 300 ps | skew 26.2 ps met; insertion 332 ps open (scratch tree; 183 ps and 489 ps on the first tree) | `1d7f9fe`, runs 05.5 and 04 |
-| Static IR drop per rail | at most 3% | open: not yet run | |
-| Slice check on the routed database | pass | pass on the placed database; routed open | `adf91fd`, run 02.5 |
+| Placed standard cells | about 48,000 (estimate) | 72,407 routed, 55.2% utilization | `eaac5f4`, run 06 |
+| SLVT share of cells | at most 32% | 5.04% routed | `eaac5f4`, run 06 |
+| Slice check, routed database | pass | pass | `eaac5f4`, run 06 |
+| Scan shift through all eight chains, final netlist | pass | pass | `eaac5f4`, run 06 |
+| Four-state reset check | no unknown control output | pass | `eaac5f4`, run 06 |
 
-The first tree and route (run 04) closed timing at global route, but detailed routing left 24,530 violations after its
-first pass, mostly on M2 and M3, and was stopped. `make ci` was last run from a clean clone at commit `f28cbad` and passed.
+Run 06 found three faults of the project, fixed in commit `12761bc` but not yet rebuilt to GDS: the scan port buffers
+were named with bare brackets, so 32 nets lost their extracted parasitics and the power and IR checks could not run; two
+`[[allow]]` entries for header bits that the interface specification leaves unused were missing (structure now passes on
+the run 06 netlist, `signoff run --only structure`); and the floorplan check stopped on routed wires (it now passes on the
+run 06 database and fails on an M8 wire). The setup, hold and slew misses are the subject of a scripted ECO round on the
+routed database (`make eco`, `make eco-final`), whose sign-off run is still open. `make ci` was last run from a clean
+clone at commit `12761bc` and passed.
 
 What is closed: the specification, interface, review table, reference model, cycle model, the full RTL at six lanes with
-all eight macros, the testbench with its ten runs, coverage and mutants, the constraints of both modes, the flow through
-placement with `signoff run --early` in CI, and the project's own checks on the placed database. What is open: the clock
-tree against the plan's targets, routing, GDS, the full sign-off run in both modes, IR drop and the hand-off views.
+all eight macros, the testbench with its ten runs, coverage and mutants, the constraints of both modes, the flow from RTL
+to GDS with DRC, LVS and routing clean, and the project's own checks on the routed database. What is open: setup, hold and
+slew at sign-off, IR drop and power, the clock tree's insertion against the plan's 300 ps, `runs/signoff.csv`, and the
+hand-off views.
 
 ## Layout of the repository
 
@@ -71,5 +85,10 @@ The test command, which CI runs on every landing, is
 It runs `signoff run signoff/fdl_unit.toml --only lock,design,bench,mutants,coverage`, the cycle model and the four-state
 reset check, then the flow through global placement and placement repair, `signoff run --early` on the placed database, and
 the floorplan check with its test on bad inputs. Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
-for the flow stages, `make model` for the cycle model, `make xcheck` for the four-state check, and `make signoff` for the
-whole run to GDS and sign-off.
+for the flow stages, `make model` for the cycle model, `make xcheck` for the four-state check, `make signoff` for the
+whole run to GDS, sign-off and the own checks on the routed database (`make check-layout`, `check-floorplan`, `xcheck`),
+`make eco ECO_SIGNOFF=build/signoff/NAME` and `make eco-final` for a timing ECO round on the routed database from a
+sign-off run's parasitics (the result is the flow variant `eco`: `signoff run signoff/fdl_unit.toml -D variant=eco`), and
+`make layout-picture` for the routed picture from the GDS.
+
+A full build to GDS takes about four hours on eight threads and 28 GB of memory, most of it in detailed routing (run 06).
