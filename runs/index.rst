@@ -22,6 +22,8 @@ Run    Commit    Stage reached                               WNS      TNS      H
 05.3   1d7f9fe   clock tree and repair, scratch               +1.5     0        +3.1    n/a       n/a    72,284  n/a
 05.5   1d7f9fe   clock tree and repair, scratch               +1.3     0        +2.4    n/a       n/a    72,419  n/a
 06     eaac5f4   GDS and full sign-off, ``make signoff``      -20.3    -554     -16.9   0         0      72,407  20,819
+07     12761bc   ECO round on run 06, stopped in detailed     +10.1    0        +3.1    n/a       1,116  72,474  n/a
+               route (repair figures before routing)
 =====  ========  ==========================================  =======  =======  ======  ========  =====  ======  =========
 
 Records:
@@ -32,3 +34,4 @@ Records:
 - ``04_first_route.rst``: the first clock tree and route, stopped in detailed routing.
 - ``05_clock_tree.rst``: the clock tree reworked against the plan's skew and insertion targets.
 - ``06_clean_signoff.rst``: the frozen RTL from a clean checkout to GDS, the first full sign-off run and its misses.
+- ``07_eco.rst``: the first timing ECO round on the routed database, stopped in its detailed route.

@@ -44,8 +44,10 @@ Run 06 found three faults of the project, fixed in commit `12761bc` but not yet 
 were named with bare brackets, so 32 nets lost their extracted parasitics and the power and IR checks could not run; two
 `[[allow]]` entries for header bits that the interface specification leaves unused were missing (structure now passes on
 the run 06 netlist, `signoff run --only structure`); and the floorplan check stopped on routed wires (it now passes on the
-run 06 database and fails on an M8 wire). The setup, hold and slew misses are the subject of a scripted ECO round on the
-routed database (`make eco`, `make eco-final`), whose sign-off run is still open. `make ci` was last run from a clean
+run 06 database and fails on an M8 wire). A scripted ECO round on the routed database (`make eco`, `make eco-final`; run 07)
+repaired setup and hold in the flow's timing with the sign-off parasitics (setup from -18.3 to +10.1 ps, hold from -18.4
+to +3.1 ps, 67 buffers and 30 resized cells), but its detailed route was stopped by the end of the session after its first
+pass (1,116 violations), so it has no signed-off figure. `make ci` was last run from a clean
 clone at commit `12761bc` and passed.
 
 What is closed: the specification, interface, review table, reference model, cycle model, the full RTL at six lanes with
