@@ -8,7 +8,7 @@ register files the states, and one SRAM the coefficients. A 256-bit node-voltage
 fixed latency of two cycles. The block is a flat ASAP7 design at 1.0 GHz, built with OpenROAD-flow-scripts and the project's
 own floorplan, power-grid, scan, slice-placement and clock scripts.
 
-![Routed fdl_unit, run 06: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 cyan, M8 and M9 supply straps in outline; the eight macros in the north band](runs/routed.png)
+![Routed fdl_unit, run 06, drawn from its GDS by make layout-picture: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 cyan, M8 and M9 supply straps in outline; the eight macros in the north band](runs/routed.png)
 
 ## Status
 
