@@ -47,6 +47,8 @@ repair figures above are the flow's own and are not signed off. Next time:
 
 - run the round on eight threads, from the database of a clean rebuild with the committed flow (scan buffers named without
   brackets), and time detailed routing with ``-droute_end_iter`` left at its default;
-- judge slew at the far pins (as sign-off does) before the round, for example with ``repair_design -slew_margin``, or buffer
-  the ``hist_ready`` fanout net in the flow;
+- split the ``hist_ready`` fanout before the round: the worst slew pins of run 06 (``_114040_/A2``, ``_114034_/A2`` and
+  their neighbours, 0.34 ns at SS) are loads of the net that ``place9369`` (BUFx24, 105 loads, 113 fF) drives with a slew of
+  only 41 ps at its own pin, so the wire's resistance makes the slew at the far pins, and the resizer, which judged five
+  nets, does not see it; a slew margin or a fanout limit in the flow's repair is the first candidate;
 - then ``make eco-final`` and a full ``signoff run -D variant=eco --record``.
