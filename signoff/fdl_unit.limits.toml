@@ -109,3 +109,12 @@ min    = 8
 [[goal]]
 figure = "bench_line_latency_cycles"
 max    = 112
+
+# ---------------------------------------------------------------------------
+# Frozen outline, 53% starting utilization at the RTL freeze (c6c315d):
+# die 240.084 x 160.650 um
+# ---------------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"
+min    = 38569.0
+max    = 38570.0
