@@ -19,3 +19,10 @@ source constraints/sample.sdc
 source constraints/history.sdc
 source constraints/broadcast.sdc
 source constraints/scan.sdc
+
+# Repair limits
+# Repair judges slew at the driver on placement parasitics, so the far pins
+# of 100-load nets reached 342 ps at SS once extracted (limit 320 ps, run 06).
+# Nets above 24 loads are split, and repair works to 250 ps.
+set_max_fanout     24  [current_design]
+set_max_transition 250 [current_design]
