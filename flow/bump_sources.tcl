@@ -3,13 +3,12 @@
 # ---------------------------------------------------------------------------
 
 # Run by openroad with BUMPS_ODB (a database with the grid) and BUMPS_TOML
-# (the file to write). Each bump is a 16 um pad on M9 where its rail's M8
-# and M9 straps cross, and it feeds the grid at points along the M9 strap
-# under the pad, one every 2 um.
+# (the file to write). Each bump is a 16 um pad on M9 at a point of the
+# bump plan, and it feeds the grid at points along each of its rail's M9
+# straps under the pad, one every 2 um.
 read_db $::env(BUMPS_ODB)
-set block [ord::get_db_block]
-set pad   16.0
-set step  2.0
+source [file join [file dirname [info script]] bump_plan.tcl]
+set step 2.0
 
 proc straps {net layer} {
   set found {}
@@ -33,27 +32,33 @@ puts $out "\[power\]"
 foreach name {VDD VSS} {
   set net    [$block findNet $name]
   set points {}
-  foreach column [straps $net M9] {
-    lassign $column x0 y0 x1 y1
-    set x [expr {($x0 + $x1) / 2}]
-    foreach row [straps $net M8] {
-      lassign $row rx0 ry0 rx1 ry1
-      set y [expr {($ry0 + $ry1) / 2}]
-      if {$x < $rx0 || $x > $rx1 || $y < $y0 || $y > $y1} {
+  set bumps  0
+  foreach centre [bump_centres $name] {
+    lassign $centre bump_x bump_y
+    set fed 0
+    foreach column [straps $net M9] {
+      lassign $column x0 y0 x1 y1
+      set x [expr {($x0 + $x1) / 2}]
+      if {abs($x - $bump_x) > $bump_pad / 2} {
         continue
       }
-      for {set offset [expr {-$pad / 2}]} {$offset <= $pad / 2} {set offset [expr {$offset + $step}]} {
-        set point [expr {$y + $offset}]
+      for {set offset [expr {-$bump_pad / 2}]} {$offset <= $bump_pad / 2} {set offset [expr {$offset + $step}]} {
+        set point [expr {$bump_y + $offset}]
         if {$point >= $y0 && $point <= $y1} {
           lappend points [format {["M9", %.3f, %.3f]} $x $point]
+          incr fed
         }
       }
     }
+    if {$fed == 0} {
+      utl::error FLW 997 "No $name strap on M9 under the bump at $bump_x, $bump_y um."
+    }
+    incr bumps
   }
   if {[llength $points] == 0} {
     utl::error FLW 995 "No bump on $name."
   }
   puts $out "sources.$name = \[\n  [join $points ",\n  "]\n\]"
-  utl::info FLW 996 "$name: [llength $points] feed points."
+  utl::info FLW 996 "$name: $bumps bumps, [llength $points] feed points."
 }
 close $out
