@@ -73,8 +73,8 @@ check-floorplan:
 	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(PLACED) SETTINGS=flow/config.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 
-# The floorplan check must fail on a wrong setting, on a moved macro and on a
-# signal wire above M7
+# The floorplan check must fail on a wrong setting, on a moved macro, on a
+# signal wire above M7 and on a pin moved off its row of the pin order
 test-check-floorplan:
 	mkdir -p $(CHECKS)
 	! FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(PLACED) \
@@ -93,7 +93,13 @@ test-check-floorplan:
 	  SETTINGS=flow/config.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl > $(CHECKS)/high_wire.log
 	grep -q 'FAIL 1 signal nets are routed above M7' $(CHECKS)/high_wire.log
-	@echo "test-check-floorplan: all three bad inputs failed as they must"
+	IN_ODB=$(PLACED) OUT_ODB=$(CHECKS)/moved_pin.odb \
+	  openroad -no_init -exit tests/cases/floorplan_moved_pin.tcl
+	! FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(CHECKS)/moved_pin.odb \
+	  SETTINGS=flow/config.mk \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(CHECKS)/moved_pin.log
+	grep -q 'FAIL pin hist_data\[40\] is at .* um, the pin order has .* um' $(CHECKS)/moved_pin.log
+	@echo "test-check-floorplan: all four bad inputs failed as they must"
 
 # Each of the flow's own checks must stop on a planted fault
 FLOW_FAULTS = unmatched_port:FLW-0970 unconstrained_output:FLW-0971 \

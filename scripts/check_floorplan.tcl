@@ -3,7 +3,8 @@
 # ---------------------------------------------------------------------------
 
 # Run by openroad with FLOORPLAN_ODB (the database before placement),
-# PLACED_ODB (placed or later) and SETTINGS (the flow's config.mk).
+# PLACED_ODB (placed or later) and SETTINGS (the flow's config.mk). The pins
+# are held to PIN_ORDER, flow/pin_order.csv unless given.
 
 set faults 0
 proc fault {message} {
@@ -167,10 +168,14 @@ set band     [expr {[$core yMax] - 86.0 * $scale}]
 
 proc pin_box {block name} {
   set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+  if {$bterm eq "NULL" || [llength [$bterm getBPins]] != 1} {
     return ""
   }
-  return [[lindex [$bterm getBPins] 0] getBBox]
+  set boxes [[lindex [$bterm getBPins] 0] getBoxes]
+  if {[llength $boxes] != 1} {
+    return ""
+  }
+  return [lindex $boxes 0]
 }
 
 proc bus {name width args} {
@@ -193,7 +198,7 @@ foreach {side names} $groups {
   foreach name $names {
     set box [pin_box $block $name]
     if {$box eq ""} {
-      fault "pin $name is not placed"
+      fault "pin $name is not placed as one box"
       continue
     }
     set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
@@ -217,13 +222,112 @@ foreach {side names} $groups {
     }
   }
 }
+
+# Units abut west to east, so every broadcast pin must leave on the layer
+# and at the height at which it enters
+set pairs {bcast_in_valid bcast_out_valid}
 for {set bit 0} {$bit < 256} {incr bit} {
-  set west [pin_box $block "bcast_in_data\[$bit\]"]
-  set east [pin_box $block "bcast_out_data\[$bit\]"]
-  if {$west ne "" && $east ne "" && [$west yMin] != [$east yMin]} {
-    fault "broadcast bit $bit enters and leaves at different heights"
+  lappend pairs "bcast_in_data\[$bit\]" "bcast_out_data\[$bit\]"
+}
+foreach {west east} $pairs {
+  set west_box [pin_box $block $west]
+  set east_box [pin_box $block $east]
+  if {$west_box eq "" || $east_box eq ""} {
+    continue
+  }
+  if {[$west_box yMin] != [$east_box yMin] || [$west_box yMax] != [$east_box yMax] ||
+      [[$west_box getTechLayer] getName] ne [[$east_box getTechLayer] getName]} {
+    fault "broadcast pin $west enters and $east leaves at different heights or layers"
   }
 }
+
+# ---------------------------------------------------------------------------
+# Pin order file
+# ---------------------------------------------------------------------------
+# Every signal pin on the edge, layer and centre of its row. The tolerance
+# of 5 nm is a tenth of a track, so a pin moved by one track fails.
+set pin_order     [expr {[info exists ::env(PIN_ORDER)] ? $::env(PIN_ORDER) : "flow/pin_order.csv"}]
+set pin_header    port,bus,bit,edge,layer,x_um,y_um,width_um,height_um
+set pin_tolerance 0.005
+set listed        [dict create]
+
+if {[catch {open $pin_order} file]} {
+  fault "no pin order file $pin_order"
+  set lines {}
+} else {
+  set lines [split [read $file] "\n"]
+  close $file
+}
+
+set number 0
+set header ""
+foreach line $lines {
+  incr number
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  if {$header eq ""} {
+    set header $line
+    if {$header ne $pin_header} {
+      fault "line $number of $pin_order is not the header $pin_header"
+      break
+    }
+    continue
+  }
+
+  set fields [split $line ,]
+  lassign $fields port bus bit edge layer x y
+  set name [expr {$bit eq "" ? $bus : "$bus\[$bit\]"}]
+  if {[llength $fields] != 9 || $name ne $port || $edge ni {south west east north} ||
+      ![string is double -strict $x] || ![string is double -strict $y]} {
+    fault "line $number of $pin_order is not a pin: $line"
+    continue
+  }
+  if {[dict exists $listed $port]} {
+    fault "pin $port is listed twice in $pin_order"
+    continue
+  }
+  dict set listed $port $number
+
+  set box [pin_box $block $port]
+  if {$box eq ""} {
+    fault "pin $port is not placed as one box"
+    continue
+  }
+  if {[[$box getTechLayer] getName] ne $layer} {
+    fault "pin $port is on [[$box getTechLayer] getName], the pin order has $layer"
+  }
+  switch $edge {
+    south { set on_edge [expr {[$box yMin] == [$die yMin]}] }
+    north { set on_edge [expr {[$box yMax] == [$die yMax]}] }
+    west  { set on_edge [expr {[$box xMin] == [$die xMin]}] }
+    east  { set on_edge [expr {[$box xMax] == [$die xMax]}] }
+  }
+  if {!$on_edge} {
+    fault "pin $port is off the $edge edge of the pin order"
+  }
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}]
+  if {abs($pin_x - $x) > $pin_tolerance || abs($pin_y - $y) > $pin_tolerance} {
+    fault [format "pin %s is at %.3f, %.3f um, the pin order has %.3f, %.3f um" $port $pin_x $pin_y $x $y]
+  }
+}
+if {[llength $lines] > 0 && $header eq ""} {
+  fault "$pin_order has no header"
+}
+
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr signal_pins
+  if {$header eq $pin_header && ![dict exists $listed [$bterm getName]]} {
+    fault "pin [$bterm getName] has no row in $pin_order"
+  }
+}
+puts "Pin order: $signal_pins signal pins, [dict size $listed] rows in $pin_order, tolerance $pin_tolerance um"
 
 # ---------------------------------------------------------------------------
 # Routing layers
