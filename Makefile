@@ -120,11 +120,14 @@ test-flow-checks:
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
-# The whole sign-off: the command, then the project's own scripts on the
-# final database and netlist. Every part runs, and any failure fails the target.
+# The whole sign-off: the hand-off views, the command, then the project's own
+# scripts on the final database and netlist. Every part runs, and any failure
+# fails the target.
 signoff: final
 	status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	signoff run $(SIGNOFF) -D build=$(BUILD) || status=1; \
+	$(MAKE) --no-print-directory check-views-spef || status=1; \
 	$(MAKE) --no-print-directory check-layout LAYOUT_ODB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan PLACED=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
@@ -133,4 +136,4 @@ signoff: final
 # ---------------------------------------------------------------------------
 # Project checks
 # ---------------------------------------------------------------------------
-include mk/project.mk mk/verify.mk mk/checks.mk mk/eco.mk
+include mk/project.mk mk/verify.mk mk/checks.mk mk/eco.mk mk/views.mk

@@ -73,3 +73,16 @@ reason = "history header bits 93:84 are unnamed and zero, and bit 95 of the kind
 what   = "unread_input"
 names  = ["smp_data[156]", "smp_data[157]"]
 reason = "sample header bits 157:156 are named by no field and ignored (interface specification, section 3.1)"
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# The committed LEF abstract and timing models must equal those that make
+# views builds from the same routed database and sign-off SPEF
+[[rebuilt]]
+committed = "views/fdl_unit.lef"
+built     = "$build/views/fdl_unit.lef"
+
+[[rebuilt]]
+committed = "views/fdl_unit_*.lib"
+built     = "$build/views/fdl_unit_*.lib"
