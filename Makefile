@@ -23,7 +23,7 @@ RESULTS = $(BUILD)/results/asap7/fdl_unit/base
 PLACED  = $(RESULTS)/3_place.odb
 CHECKS  = $(BUILD)/checks
 
-.PHONY: synth floorplan place cts route final picture layout-picture bumps
+.PHONY: synth floorplan place cts route final picture layout-picture bumps count-cells pin-table
 .PHONY: ci-flow check-floorplan test-check-floorplan test-flow-checks signoff
 
 # ---------------------------------------------------------------------------
@@ -52,6 +52,14 @@ layout-picture:
 	mkdir -p $(CHECKS)
 	$(PYTHON_EXE) scripts/layout_picture.py $(LAYOUT_GDS) \
 	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(BUILD)/routed.png 1000
+
+# Cell count of the final database by unit and kind (Design Plan, section 10)
+count-cells:
+	IN_ODB=$(RESULTS)/6_final.odb openroad -no_init -exit scripts/count_cells.tcl
+
+# Pin summary of the integration notes, from the pin order
+pin-table:
+	$(PYTHON_EXE) scripts/pin_table.py flow/pin_order.csv doc/pin_table.rst
 
 # Feed points of the IR-drop analysis under the bump pads, written from the
 # grid into the sign-off configuration whenever the outline changes

@@ -218,12 +218,65 @@ repair the kit's HB hold cells stay barred, since the don't-use list takes out e
 10 Size
 =======
 
-The estimate at six lanes, before placement repair and the clock tree, was about 37,000 cells and 7,200 flops. The
-first synthesis gave 67,728 cells and 9,475 flops, and placement repair left 65,995 cells (runs 01 and 02). Placement
-repair, hold buffers and the clock tree usually add 25 to 40%. ``LANES`` may be 6 to 8: five lanes need 96 issue cycles a
-line, which leaves 16 cycles for the pipeline against the 112-cycle limit, while section 7 needs 25. Among six to eight, the
-lane count whose placed cell count after placement repair is nearest 48,000 is chosen, which is six: every further lane
-adds about 3,800 cells to a count that is already above 48,000.
+The requirements estimated about 48,000 placed cells. The design measures 72,407 standard cells in the routed database of
+run 06 at six lanes (taps, fill and macros excluded, tie cells included), at 55.2% utilization of the frozen core, and
+that count is the planned size. It is 1.5 times the estimate. No logic was added or removed to move it towards either
+figure.
+
+The split by unit is given below, beside the estimate of the first plan, which counted cells before placement repair and
+the clock tree. The routed cells of a unit include its registers and clock gates.
+
+==========================================================  ========  ========  ========  ========
+Unit                                                        Estimate  Estimate  Routed    Routed
+                                                            cells     flops     cells     flops
+==========================================================  ========  ========  ========  ========
+six lanes (``g_lane[0..5]``)                                18,500    1,900     25,576    2,997
+interpolator (``u_interp``)                                 3,500     300       6,420     441
+ring buffer, coefficient and state staging, register files  7,000     2,500     12,694    2,514
+ingress, sample buffer, configuration                       3,000     1,300     3,000     1,342
+sequencer                                                   1,000     150       2,632     198
+output stage                                                3,000     500       9,793     1,467
+broadcast feedthrough                                       800       514       773       514
+reset stages                                                                    5         3
+logic that feeds only ports                                                     257
+hold buffers                                                                    4,765
+clock tree, balance cells and SRAM clock chains                                 1,818
+placement and routing repair buffers                                            3,448
+port buffers                                                                    751
+scan port buffers                                                               16
+tie cells                                                                       459
+total                                                       36,800    7,164     72,407    9,476
+==========================================================  ========  ========  ========  ========
+
+The cells were counted by instance in ``6_final.odb`` of run 06. Registers and clock gates keep their RTL path, so they
+count with the unit that their name begins with. Synthesis leaves its logic cells unnamed (``_060474_``), so each of them
+counts with the unit of the nearest register, clock gate or macro that it feeds, found by a walk backwards from their
+inputs through logic cells, one level at a time. Logic between two units therefore counts with the unit that it feeds.
+Cells added by the flow count by their name (``hold*``, ``place*``, ``rebuffer*``, ``wire*``, ``clone*``, ``clkbuf_*``,
+``clock_balance*``, ``sram_clock_*``, ``input*``, ``output*``, ``scan_buffer_*``) and tie cells by their master.
+
+The count is above the estimate for the following reasons.
+
+- The kit's flop (DFFHQNx1) and its scan twin have only QN, so synthesis maps every register bit to a flop and an
+  inverter, and 3,849 inverters still sit directly on a flop's QN in the routed netlist. There are 9,476 flops against
+  about 7,200 estimated.
+- A lane is 4,263 cells against 3,080 planned: the 24 x 18 Booth multiplier in carry-save form, the 48-bit accumulate that
+  resolves its carry in one cycle, and two stages of shift, rounding and saturation.
+- The output stage rounds the six history currents and the six waves of a line in parallel, and the interpolator has three
+  phase slices of 24 x 13 bits although it works in 4 of a line's 80 cycles, so together they are 16,213 cells against
+  6,500.
+- Hold repair inserted 4,765 buffers. In run 05 about 2,050 hold buffers ended on scan inputs, and long chains stood in
+  front of SRAM inputs, which need 50 ps of hold. The kit's hold cells are barred by the don't-use list.
+- The clock tree has 1,818 cells, 759 of them balance delay cells, and placement and routing repair added 3,448 buffers,
+  the port buffers 751 and the tie cells 459.
+
+Synthesis gave 67,466 cells for the frozen RTL in run 06. The floorplan removed 998 unused cells and global placement 5,308
+of synthesis's buffers, so the flow's own cells (11,257) are 18% of the 61,150 synthesized cells that remain.
+
+``LANES`` may be 6 to 8: five lanes need 96 issue cycles a line, which leaves 16 cycles for the pipeline against the
+112-cycle limit, while section 7 needs 25. Among six to eight, the lane count whose placed cell count after placement
+repair is nearest 48,000 is chosen, which is six (65,995 placed cells in run 02): every further lane adds about 4,300
+routed cells to a count that is already above 48,000.
 
 11 Fixed Names
 ==============

@@ -34,7 +34,7 @@ on the routed database. Sign-off ended `SIGNOFF FAIL` with 22 checks passed, amo
 | Static IR drop per rail | at most 3% | open: the power check did not run (SPEF names, see pending) | `eaac5f4`, run 06 |
 | Clock skew and insertion at SS (plan) | 30 ps, 300 ps | own check on the routed database: 31.2 ps and 335.3 ps, both open; sign-off's skew 28.7 ps | `eaac5f4`, run 06 |
 | Starting utilization and aspect ratio | 53%, 1.5:1 | 53.04%, 1.501 | `c6c315d`, run 03 |
-| Placed standard cells | about 48,000 (estimate) | 72,407 routed, 55.2% utilization | `eaac5f4`, run 06 |
+| Standard cells | about 48,000 placed (estimate); planned 72,407 routed, as measured (Design Plan, section 10) | 72,407 routed, 55.2% utilization | `eaac5f4`, run 06 |
 | SLVT share of cells | at most 32% | 5.04% routed | `eaac5f4`, run 06 |
 | Slice check, routed database | pass | pass | `eaac5f4`, run 06 |
 | Scan shift through all eight chains, final netlist | pass | pass | `eaac5f4`, run 06 |
