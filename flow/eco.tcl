@@ -1,25 +1,11 @@
 # ---------------------------------------------------------------------------
 # eco.tcl : timing ECO on the routed database of fdl_unit
 # ---------------------------------------------------------------------------
-# Run through ORFS's environment by 'make eco' (mk/eco.mk). One round:
-#   1. read the routed database, the SDC, both corners' Liberty, and the
-#      parasitics of the sign-off extraction, one SPEF for each corner;
-#   2. take the fill cells out and repair slew and load, then setup, then
-#      hold, with margins;
-#   3. legalize only the new and resized cells: every cell that was there
-#      before and kept its master is LOCKED during detailed placement;
-#   4. drop the wires of every net whose pins changed or moved, route those
-#      nets again (incremental global route, then detailed route);
-#   5. put the fill cells back, connect the supplies and write the database
-#      as 5_route.odb of the ECO variant, which 'make eco-final' finishes.
-#
-# Environment: ECO_IN_ODB, ECO_IN_SDC, ECO_OUT_ODB, ECO_OUT_SDC,
-# ECO_SPEF_SLOW, ECO_SPEF_FAST, ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
 foreach name {ECO_IN_ODB ECO_IN_SDC ECO_OUT_ODB ECO_OUT_SDC ECO_SPEF_SLOW ECO_SPEF_FAST
-              ECO_SETUP_MARGIN ECO_HOLD_MARGIN} {
+              ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUTE_CLIP} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     error "ECO: $name is not set"
   }
@@ -100,18 +86,18 @@ eco_report "after repair, before legalization"
 
 # --- 3. Legalize new and resized cells only --------------------------------------
 set locked 0
-set moved_candidates 0
+set changed_cells [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![dict exists $before $name] } { incr moved_candidates; continue }
+  if { ![dict exists $before $name] } { dict set changed_cells $name 1; continue }
   lassign [dict get $before $name] master status
-  if { $master ne [[$inst getMaster] getName] } { incr moved_candidates; continue }
+  if { $master ne [[$inst getMaster] getName] } { dict set changed_cells $name 1; continue }
   if { $status in {PLACED} } {
     $inst setPlacementStatus LOCKED
     incr locked
   }
 }
-puts "ECO: $locked cells locked, $moved_candidates new or resized cells free to move"
+puts "ECO: $locked cells locked, [dict size $changed_cells] new or resized cells free to move"
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -141,8 +127,129 @@ foreach net [$block getNets] {
 puts "ECO: wires of $destroyed changed nets destroyed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+# Pin access of new and resized cells
+# The routed database keeps the router's pin access of every cell, which
+# detailed_route -no_pin_access reuses (run 07 spent 17 minutes computing it
+# again). A new or resized cell has none and would stop the router, so it takes
+# the access of an unchanged twin: same master, orientation and track offsets on
+# its pin layer and the layer above, the key of the router's unique instances.
+proc routing_levels { master } {
+  set low 99
+  set high 0
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set level [[$box getTechLayer] getRoutingLevel]
+        if { $level > 0 } {
+          set low [expr {min($low, $level)}]
+          set high [expr {max($high, $level)}]
+        }
+      }
+    }
+  }
+  return [list $low [expr {$high + 1}]]
+}
+
+proc access_class { inst } {
+  lassign [routing_levels [$inst getMaster]] low high
+  lassign [$inst getOrigin] x y
+  set class [list [[$inst getMaster] getName] [$inst getOrient]]
+  foreach grid [[$inst getBlock] getTrackGrids] {
+    set layer [$grid getTechLayer]
+    set level [$layer getRoutingLevel]
+    if { $level < $low || $level > $high } {
+      continue
+    }
+    if { [$layer getDirection] eq "HORIZONTAL" } {
+      for {set i 0} {$i < [$grid getNumGridPatternsY]} {incr i} {
+        lappend class [expr {$y % [lindex [$grid getGridPatternY $i] 2]}]
+      }
+    } else {
+      for {set i 0} {$i < [$grid getNumGridPatternsX]} {incr i} {
+        lappend class [expr {$x % [lindex [$grid getGridPatternX $i] 2]}]
+      }
+    }
+  }
+  return $class
+}
+
+set changed_masters [dict create]
+dict for {name flag} $changed_cells {
+  dict set changed_masters [[[$block findInst $name] getMaster] getName] 1
+}
+set twins [dict create]
+set clashes 0
+foreach inst [$block getInsts] {
+  if { [dict exists $changed_cells [$inst getName]]
+       || ![dict exists $changed_masters [[$inst getMaster] getName]] } {
+    continue
+  }
+  set class [access_class $inst]
+  if { ![dict exists $twins $class] } {
+    dict set twins $class $inst
+  } elseif { [[dict get $twins $class] getPinAccessIdx] != [$inst getPinAccessIdx] } {
+    incr clashes
+  }
+}
+if { $clashes > 0 } {
+  error "ECO: $clashes cells share an access class with a cell of other pin access"
+}
+
+set without_twin {}
+dict for {name flag} $changed_cells {
+  set inst [$block findInst $name]
+  set class [access_class $inst]
+  if { ![dict exists $twins $class] } {
+    lappend without_twin $name
+    continue
+  }
+  set twin [dict get $twins $class]
+  $inst setPinAccessIdx [$twin getPinAccessIdx]
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
+    foreach point [[$twin findITerm [[$iterm getMTerm] getName]] getPrefAccessPoints] {
+      $iterm setAccessPoint [$point getMPin] $point
+    }
+  }
+}
+puts "ECO: pin access of [expr {[dict size $changed_cells] - [llength $without_twin]}] cells\
+      taken from a twin, [llength $without_twin] cells without a twin"
+
+# Detailed route
+# -single_step_dr sets up the router and leaves the passes to drt::step_dr.
+# The router's own schedule runs three incremental passes over every worker of
+# the block however few nets are open, so the schedule is given here: one
+# incremental pass (ripup mode 3), which routes only the nets without wires,
+# then the repair passes of the stock schedule (3 to 16, ripup mode 0), which
+# skip every worker without a violation.
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 -single_step_dr]
+if { [llength $without_twin] == 0 } {
+  lappend route_args -no_pin_access
+} else {
+  puts "ECO: no twin for $without_twin, so pin access is computed for the whole block"
+}
 log_cmd detailed_route {*}$route_args
+
+# size offset maze_iterations drc_cost marker_cost fixed_cost decay ripup follow_guide
+log_cmd drt::step_dr $::env(ECO_ROUTE_CLIP) 0 3 8 0 8 0.95 3 1
+
+set passes 0
+foreach {offset drc_cost fixed_cost} {
+   0  8 16   -1  8 16   -2  8 16   -3  8 16   -4  8 16   -5  8 16   -6  8 16
+   0 16 24   -1 16 24   -2 16 24   -3 16 24   -4 16 24   -5 16 32   -6 16 32
+} {
+  if { [drt::detailed_route_num_drvs] == 0 } {
+    break
+  }
+  drt::step_dr 7 $offset 8 $drc_cost 32 $fixed_cost 0.95 0 0
+  incr passes
+}
+set violations [drt::detailed_route_num_drvs]
+drt::step_end
+puts "ECO: detailed route took $passes repair passes, $violations violations left"
+if { $violations > 0 } {
+  error "ECO: detailed routing left $violations violations"
+}
 if { ![design_is_routed] } {
   error "ECO: the design has unrouted nets after detailed routing"
 }

@@ -15,6 +15,7 @@ ECO_SPEF_SLOW    ?= $(wildcard $(ECO_SIGNOFF)/parasitics/SS.spef)
 ECO_SPEF_FAST    ?= $(wildcard $(ECO_SIGNOFF)/parasitics/FF.spef)
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN  ?= 3
+ECO_ROUTE_CLIP   ?= 14
 ECO_RESULTS       = $(BUILD)/results/asap7/fdl_unit/$(ECO_VARIANT)
 ECO_LOG           = $(BUILD)/logs/asap7/fdl_unit/$(ECO_VARIANT)/eco.log
 
@@ -28,7 +29,7 @@ eco:
 	ECO_IN_ODB=$(abspath $(ECO_FROM)/5_route.odb) ECO_IN_SDC=$(abspath $(ECO_FROM)/5_route.sdc) \
 	ECO_OUT_ODB=$(abspath $(ECO_RESULTS)/5_route.odb) ECO_OUT_SDC=$(abspath $(ECO_RESULTS)/5_route.sdc) \
 	ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_CLIP=$(ECO_ROUTE_CLIP) \
 	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco
 	@grep -q '^ECO: wrote ' $(ECO_LOG) || { echo "FAIL the ECO round did not finish, see $(ECO_LOG)"; false; }
 	@test -f $(ECO_RESULTS)/5_route.odb -a -f $(ECO_RESULTS)/5_route.sdc
