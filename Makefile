@@ -23,7 +23,7 @@ RESULTS = $(BUILD)/results/asap7/fdl_unit/base
 PLACED  = $(RESULTS)/3_place.odb
 CHECKS  = $(BUILD)/checks
 
-.PHONY: synth floorplan place cts route final picture layout-picture bumps count-cells pin-table
+.PHONY: synth floorplan place cts route final picture layout-picture bumps count-cells pin-table ir-picture
 .PHONY: ci-flow check-floorplan test-check-floorplan test-flow-checks signoff
 
 # ---------------------------------------------------------------------------
@@ -53,6 +53,11 @@ layout-picture:
 	$(PYTHON_EXE) scripts/layout_picture.py $(LAYOUT_GDS) \
 	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(BUILD)/routed.png 1000
 
+# Picture of the static IR drop of a sign-off run, both rails
+IR_RUN ?= build/signoff/fdl_unit/ir
+ir-picture:
+	$(PYTHON_EXE) scripts/ir_map.py $(IR_RUN) 0.7 3 $(BUILD)/ir_drop.png
+
 # Cell count of the final database by unit and kind (Design Plan, section 10)
 count-cells:
 	IN_ODB=$(RESULTS)/6_final.odb openroad -no_init -exit scripts/count_cells.tcl
@@ -71,11 +76,12 @@ bumps: floorplan
 # Checks
 # ---------------------------------------------------------------------------
 # The flow through placement, the early sign-off and the floorplan check,
-# which is also shown failing on bad inputs
+# which is also shown failing on bad inputs, as are the flow's own checks
 ci-flow: place
 	signoff run $(SIGNOFF) --early $(PLACED)
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory test-check-floorplan
+	$(MAKE) --no-print-directory test-flow-checks
 
 check-floorplan:
 	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(PLACED) SETTINGS=flow/config.mk \

@@ -2,12 +2,17 @@
 # project.mk : test command, cycle model and function checks
 # ---------------------------------------------------------------------------
 
-.PHONY: ci ci-function model test-model doc-schedule
+.PHONY: ci ci-function ci-checks model test-model doc-schedule
 
 # ---------------------------------------------------------------------------
 # Test command
 # ---------------------------------------------------------------------------
-ci: ci-function model test-model xcheck test-xcheck ci-flow test-check-floorplan
+# The function checks, the small checks and the flow run side by side, each
+# with its own output kept together
+ci:
+	$(MAKE) --no-print-directory -j3 --output-sync=target ci-function ci-checks ci-flow
+
+ci-checks: model test-model xcheck test-xcheck
 
 ci-function:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
