@@ -13,10 +13,11 @@ export FLOW_HOME
 export TMPDIR = /tmp
 
 # The platform assigns DONT_USE_CELLS itself, so the list is given on the
-# command line. DFFHQx4 is barred because it has no scan twin.
+# command line. DFFHQx4 is barred because it has no scan twin. The flow's
+# stages run one at a time, also under make -j.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS    = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
           DESIGN_CONFIG=flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) \
           VERILOG_FILES="$(RTL)" DONT_USE_CELLS="$(DONT_USE)"
 RESULTS = $(BUILD)/results/asap7/fdl_unit/base
