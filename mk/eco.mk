@@ -1,11 +1,9 @@
 # ---------------------------------------------------------------------------
-# eco.mk : timing ECO on the routed database, as a stage of its own
+# eco.mk : timing ECO round on the routed database
 # ---------------------------------------------------------------------------
-# One round reads the routed database of ECO_FROM (5_route.odb, fill cells
-# in) and the parasitics that a sign-off run extracted from it, repairs
-# setup and hold, routes the changed nets again and writes 5_route.odb of the
-# variant ECO_VARIANT; eco-final then runs the flow's fill, final report and
-# GDS steps on it. Sign-off reads it with -D variant=$(ECO_VARIANT).
+
+# The round repairs with the parasitics of a sign-off run on ECO_FROM, and
+# sign-off reads its result with -D variant=$(ECO_VARIANT):
 #   make eco ECO_SIGNOFF=build/signoff/full
 #   make eco-final
 ECO_VARIANT      ?= eco
