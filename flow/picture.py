@@ -15,8 +15,8 @@ STYLE = [
     ("flop",  "#f2b36b", "#f2b36b"),
     ("slice", "#c0392b", "#c0392b"),
     ("macro", "#7f8c8d", "#2c3e50"),
-    ("M8",    "#27ae60", "#27ae60"),
-    ("M9",    "#8e44ad", "#8e44ad"),
+    ("M8",    "#ffffff", "#7fbf8f"),
+    ("M9",    "#ffffff", "#b58fc9"),
     ("pin",   "#000000", "#000000"),
     ("die",   "#ffffff", "#000000"),
 ]
@@ -48,7 +48,9 @@ def main(boxes, picture, width):
         props.source = "%d/0@1" % (index + 1)
         props.fill_color = int(fill[1:], 16)
         props.frame_color = int(frame[1:], 16)
-        props.dither_pattern = 1 if name in ("core", "die") else 0
+        # Outlines only for the outline and the bump straps, so the floorplan
+        # shows through the supply grid
+        props.dither_pattern = 1 if name in ("core", "die", "M8", "M9") else 0
         view.insert_layer(view.end_layers(), props)
     view.max_hier()
     view.zoom_fit()
