@@ -65,7 +65,7 @@ either mode. ``rst_n`` is registered twice near its pin, and the second stage dr
 reach every register. The broadcast feedthrough takes no reset, so its two-cycle latency holds through a reset of the unit.
 
 Clock gates are ICGx1 cells behind the wrapper ``fdl_clock_gate``, with ``scan_en`` on the test enable, so scan shift
-reaches every register. Every gate has at least 16 registers behind it. The lanes, the interpolator, the coefficient
+reaches every register. Every gate of the RTL has at least 16 registers behind it. The lanes, the interpolator, the coefficient
 staging, the ring-buffer staging and the broadcast data stages are gated.
 
 4 Units and Pipeline
@@ -195,8 +195,10 @@ database confirms that each sliced register is in its planned column and in bit 
 9 Power, Clock Tree and Scan
 ============================
 
-Signal routing uses M1 to M7. The grid uses M1 rails, M5 and M6 straps (also over the macros, whose supply pins are M4
-stripes), sparse M7 straps, and M8 and M9 straps fed from bumps. For IR analysis each rail is fed at the M9 strap points under
+Signal routing uses M1 to M7. The grid uses M1 rails, M5 and M6 straps every 5.4 um (also over the macros, whose supply
+pins are M4 stripes, with M5 straps every 2.7 um of their own), M7 straps every 5.4 um, and M8 and M9 straps fed from bumps.
+The M8 and M9 straps run in pairs, 2 um wide and 8 um apart, through the bump rows and columns of their rail, and single M8
+straps run halfway between the bump rows. For IR analysis each rail is fed at the M9 strap points under
 16 um pads on a 50 um square grid, the two rails offset by 25 um in both directions, with the macro powers of the
 requirements (6 mW per ring macro, 4 mW for the coefficient macro, 2 mW per state macro). The limit is 3% of the supply per
 rail.
@@ -212,7 +214,10 @@ allowed up to 32% of the cell count.
 The clock tree departs from the first plan in its buffer: it is built from SLVT BUFx12 with M5 clock wires, because LVT
 buffers left the latest register at 381 ps against 331 ps with SLVT (run 05). The tree builder's delay buffers are taken
 out after it runs; each SRAM gets its own chain of tree buffers from the ungated net, and every sink is balanced against
-measured SS arrivals with BUFx2 delay cells and LVT twins of tree buffers. For hold
+measured SS arrivals with BUFx2 delay cells and LVT twins of tree buffers. Before the tree is built, a clock gate whose
+registers spread over more than 30 um, or number more than 64, is copied once for each group of them, with the same
+clock, enable and test enable, and each copy is placed at the centre of its group; a copy may then serve as few as four
+registers (run 10). For hold
 repair the kit's HB hold cells stay barred, since the don't-use list takes out every ``*xp*`` cell.
 
 10 Size

@@ -1,9 +1,9 @@
 # ---------------------------------------------------------------------------
-# cts_pre.tcl : clock wire model and SRAM clock pins off the tree
+# cts_pre.tcl : clock wire model, SRAM clock pins, gates by region
 # ---------------------------------------------------------------------------
 
 # Hooks are sourced inside a procedure
-global sram_clock_pins
+global sram_clock_pins gate_span_um gate_sinks group_minimum
 
 # The tree is routed from M5 up, where the platform's single clock wire
 # estimate is over twice the real resistance
@@ -30,3 +30,126 @@ if {[llength $sram_clock_pins] == 0} {
   utl::error FLW 990 "No SRAM clock pins on [$clock_net getName]."
 }
 utl::info FLW 991 "[llength $sram_clock_pins] SRAM clock pins taken off the tree."
+
+# ---------------------------------------------------------------------------
+# Clock gates by region
+# ---------------------------------------------------------------------------
+# A gate whose registers spread wider than the span, or number more than
+# one level of leaf buffers serves, gets a copy for each group of them.
+# Every copy shares the gate's clock, enable and test enable, so the
+# netlist stays equivalent, and stands at the centre of its own group.
+# One wide tree below a gate set the latest registers of run 06 (lane 0's
+# gate also clocks seven control flops far east of its slice).
+set gate_span_um  $::env(FDL_GATE_SPAN_UM)
+set gate_sinks    $::env(FDL_GATE_SINKS)
+set group_minimum 4
+
+# Registers are cut in two along the longer side of their box, where the
+# two groups spread least, until every group fits
+proc region_groups {sinks} {
+  global gate_span_um gate_sinks group_minimum
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count  [llength $sinks]
+  set span   [ord::dbu_to_microns [expr {max($width, $height)}]]
+  if {($span <= $gate_span_um && $count <= $gate_sinks) || $count < 2 * $group_minimum} {
+    return [list $sinks]
+  }
+
+  set axis    [expr {$width >= $height ? 1 : 2}]
+  set sorted  [lsort -integer -index $axis $sinks]
+  set sum     0.0
+  set square  0.0
+  set sums    {0.0}
+  foreach sink $sorted {
+    set value  [expr {double([lindex $sink $axis])}]
+    set sum    [expr {$sum + $value}]
+    set square [expr {$square + $value * $value}]
+    lappend sums $sum
+  }
+  set best_cut  $group_minimum
+  set best_cost Inf
+  for {set cut $group_minimum} {$cut <= $count - $group_minimum} {incr cut} {
+    set low  [lindex $sums $cut]
+    set high [expr {$sum - $low}]
+    set cost [expr {$square - $low * $low / $cut - $high * $high / ($count - $cut)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best_cut  $cut
+    }
+  }
+  return [concat [region_groups [lrange $sorted 0 [expr {$best_cut - 1}]]] \
+                 [region_groups [lrange $sorted $best_cut end]]]
+}
+
+proc place_at_centre {inst group} {
+  set x 0
+  set y 0
+  foreach sink $group {
+    incr x [lindex $sink 1]
+    incr y [lindex $sink 2]
+  }
+  $inst setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+  $inst setPlacementStatus PLACED
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+    lappend gates $inst
+  }
+}
+set gates_split 0
+set copies      0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] == 0} {
+    utl::error FLW 986 "Clock gate [$gate getName] drives no register."
+  }
+
+  # The largest group keeps the gate
+  set groups [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} \
+                [region_groups $sinks]]
+  place_at_centre $gate [lindex $groups 0]
+  if {[llength $groups] > 1} {
+    incr gates_split
+  }
+
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_region_$index"]
+    foreach pin {CLK ENA SE} {
+      set net [[$gate findITerm $pin] getNet]
+      if {$net eq "NULL"} {
+        utl::error FLW 987 "Clock gate [$gate getName] has no net on $pin."
+      }
+      [$copy findITerm $pin] connect $net
+    }
+    set copy_net [odb::dbNet_create $block "[$gated_net getName]_region_$index"]
+    $copy_net setSigType [$gated_net getSigType]
+    [$copy findITerm GCLK] connect $copy_net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    place_at_centre $copy $group
+    incr copies
+  }
+}
+detailed_placement
+utl::info FLW 985 "[llength $gates] clock gates, $gates_split split by region into $copies more."
