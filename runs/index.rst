@@ -7,24 +7,32 @@ for setup and the worst at any corner for hold, in ps, with placement estimates 
 extraction after it. Cells exclude taps, fill and macros; the area is the flow's design area, macros included. Each run
 has a record in this folder.
 
-=====  ========  ==========================================  =======  =======  ======  ========  =====  ======  =========
-Run    Commit    Stage reached                               WNS      TNS      Hold    Overflow  DRC    Cells   Area um2
-=====  ========  ==========================================  =======  =======  ======  ========  =====  ======  =========
-01     c9aebd7   synthesis                                   n/a      n/a      n/a     n/a       n/a    67,728  19,270
-02.1   c9aebd7   placement, first                            -158.5   -406     -15.2   0         n/a    65,906  20,051
-02.3   c9aebd7   placement, port pins and port-gate region   -85.1    -6,221   -11.1   n/a       n/a    66,088  20,070
-02.4   c9aebd7   placement, ``scan_en`` budget in the flow   -24.0    -42.0    -10.8   n/a       n/a    66,079  20,064
-02.5   1d7f9fe   placement, ``make ci-flow``                 -22.0    -35.4    -12.5   n/a       n/a    65,995  20,060
-03     c6c315d   placement, frozen RTL                       -30.4    -632     -10.9   n/a       n/a    65,807  n/a
-04     1d7f9fe   detailed route, stopped at iteration 1      +1.4     0        +4.2    0         24,530 77,116  n/a
-05.1   1d7f9fe   clock tree and repair, scratch               +0.8     0        +1.8    n/a       n/a    72,163  n/a
-05.2   1d7f9fe   clock tree and repair, scratch               +1.5     0        +2.1    n/a       n/a    71,930  n/a
-05.3   1d7f9fe   clock tree and repair, scratch               +1.5     0        +3.1    n/a       n/a    72,284  n/a
-05.5   1d7f9fe   clock tree and repair, scratch               +1.3     0        +2.4    n/a       n/a    72,419  n/a
-06     eaac5f4   GDS and full sign-off, ``make signoff``      -20.3    -554     -16.9   0         0      72,407  20,819
-07     12761bc   ECO round on run 06, stopped in detailed     +10.1    0        +3.1    n/a       1,116  72,474  n/a
-               route (repair figures before routing)
-=====  ========  ==========================================  =======  =======  ======  ========  =====  ======  =========
+=====  ========  ==========================================  =======  =======  ======  ========  ======  ======  =========
+Run    Commit    Stage reached                               WNS      TNS      Hold    Overflow  DRC     Cells   Area um2
+=====  ========  ==========================================  =======  =======  ======  ========  ======  ======  =========
+01     c9aebd7   synthesis                                   n/a      n/a      n/a     n/a       n/a     67,728  19,270
+02.1   c9aebd7   placement, first                            -158.5   -406     -15.2   0         n/a     65,906  20,051
+02.3   c9aebd7   placement, port pins and port-gate region   -85.1    -6,221   -11.1   n/a       n/a     66,088  20,070
+02.4   c9aebd7   placement, ``scan_en`` budget in the flow   -24.0    -42.0    -10.8   n/a       n/a     66,079  20,064
+02.5   1d7f9fe   placement, ``make ci-flow``                 -22.0    -35.4    -12.5   n/a       n/a     65,995  20,060
+03     c6c315d   placement, frozen RTL                       -30.4    -632     -10.9   n/a       n/a     65,807  n/a
+04     1d7f9fe   detailed route, stopped at iteration 1      +1.4     0        +4.2    0         24,530  77,116  n/a
+05.1   1d7f9fe   clock tree and repair, scratch              +0.8     0        +1.8    n/a       n/a     72,163  n/a
+05.2   1d7f9fe   clock tree and repair, scratch              +1.5     0        +2.1    n/a       n/a     71,930  n/a
+05.3   1d7f9fe   clock tree and repair, scratch              +1.5     0        +3.1    n/a       n/a     72,284  n/a
+05.5   1d7f9fe   clock tree and repair, scratch              +1.3     0        +2.4    n/a       n/a     72,419  n/a
+06     eaac5f4   GDS and full sign-off, ``make signoff``     -20.3    -554     -16.9   0         0       72,407  20,819
+07     12761bc   ECO round on run 06, stopped in detailed    +10.1    0        +3.1    n/a       1,116   72,474  n/a
+                 route (repair figures before routing)
+08.0   eaac5f4   power and IR drop of run 06, scan buffers   -20.3    -554     -16.9   0         0       72,407  20,819
+                 renamed (8.13% and 5.96% drop)
+08.1   eaac5f4   grid variants on run 06's global route, IR  n/a      n/a      n/a     n/a       n/a     n/a     n/a
+                 drop only (2.11% and 1.76% at best)
+08     c1f343d   GDS and full sign-off, ``make signoff``     +11.4    0        -6.1    0         0       74,175  20,989
+09     eb27ca8   ECO route on the kit's gcd design, scratch  n/a      n/a      n/a     n/a       0       n/a     n/a
+10.16  7765001   clock tree and repair, copies, scratch      +1.6     0        -0.2    n/a       n/a     70,715  n/a
+11     f4f0e86   global route, gate copies                   +0.7     0        +3.9    0         n/a     72,605  n/a
+=====  ========  ==========================================  =======  =======  ======  ========  ======  ======  =========
 
 Records:
 
@@ -35,3 +43,7 @@ Records:
 - ``05_clock_tree.rst``: the clock tree reworked against the plan's skew and insertion targets.
 - ``06_clean_signoff.rst``: the frozen RTL from a clean checkout to GDS, the first full sign-off run and its misses.
 - ``07_eco.rst``: the first timing ECO round on the routed database, stopped in its detailed route.
+- ``08_grid_and_rebuild.rst``: power and IR drop of run 06, the supply grid rebuilt, and the clean rebuild with it.
+- ``09_eco_routing.rst``: why the ECO's detailed route walked the whole block, and a local route tried on a small design.
+- ``10_clock_tree.rst``: clock gates copied by region of their registers, against the plan's insertion target.
+- ``11_gate_copies_route.rst``: the gate copies through global route in the whole flow.
