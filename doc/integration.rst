@@ -6,9 +6,9 @@ Yellowtail-FDL Integration Notes
 =======
 
 ``fdl_unit`` is a flat ASAP7 hard block, clocked at 1.0 GHz, of which the simulator chip carries 16 beside its
-network-solver tiles. It holds 72,407 standard cells and eight SRAM macros in a band along its north edge. Its signal pins
+network-solver tiles. It holds 74,175 standard cells (run 08) and eight SRAM macros in a band along its north edge. Its signal pins
 sit on the south, west and east edges, and its supply pins are M9 straps. The figures in these notes come from run 06
-(commit ``eaac5f4``) unless another run is named. The block is not signed off, and its open items stand in the README and
+(commit ``eaac5f4``) or run 08 (commit ``c1f343d``), as each names. The block is not signed off, and its open items stand in the README and
 in ``signoff/pending``.
 
 The outline is given below.
@@ -70,13 +70,14 @@ buffer chain of its own. The figures are given below.
 =======================================  ===========================  ==========================================
 Figure                                   Value                        Source
 =======================================  ===========================  ==========================================
-mean clock arrival at the registers, SS  297 ps                       sign-off, run 06
-mean clock arrival at the registers, TT  225 ps                       sign-off, run 06
-mean clock arrival at the registers, FF  185 ps                       sign-off, run 06
-clock skew, SS                           28.7 ps                      sign-off, run 06
-skew of the port registers               12.4 ps                      sign-off, run 06
-register arrivals, SS, late derate       304.1 to 335.3 ps            ``make check-clock-tree``, run 06
-insertion delay in the SS and FF views   not yet recorded             the first run record of ``make views``
+mean clock arrival at the registers, SS  298.6 ps                     sign-off, run 08
+mean clock arrival at the registers, TT  226.6 ps                     sign-off, run 08
+mean clock arrival at the registers, FF  186.4 ps                     sign-off, run 08
+clock skew, SS                           40.3 ps                      sign-off, run 08
+skew of the port registers               18.4 ps                      sign-off, run 08
+register arrivals, SS, late derate       299.6 to 342.1 ps            ``make check-clock-tree``, run 08
+clock tree path in the SS view           251.0 to 321.9 ps            ``views/fdl_unit_ss.lib``, run 08
+clock tree path in the FF view           159.6 to 216.9 ps            ``views/fdl_unit_ff.lib``, run 08
 =======================================  ===========================  ==========================================
 
 Every port budget counts from the mean clock arrival at the unit's registers. The chip must therefore balance each unit's
@@ -147,35 +148,36 @@ concatenate chains, and a concatenated chain inverts when its parts hold an odd 
 8 Supplies
 ==========
 
-The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are the M9 straps, 1.6 um wide, which run from
-y = 1.071 to 159.579 um. The grid is given below.
+The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are the M9 straps, 2 um wide, which run from
+y = 1.071 to 159.579 um. The grid of run 08 is given below; the bump centres are those of ``flow/bump_plan.tcl``.
 
 =====  ==================================================  ===========================================
 Layer  Straps                                              Position
 =====  ==================================================  ===========================================
 M1     rails 0.018 um wide                                 along the cell rows, doubled on M2
-M5     0.12 um wide, 5.4 um pitch                          vertical, also over the macros
+M5     0.216 um wide, 5.4 um pitch                         vertical, also over the macros
+M5     0.216 um wide, 2.7 um pitch, over the SRAMs only    vertical, joined to the macro pins and M6
 M6     0.288 um wide, 5.4 um pitch                         horizontal
-M7     0.544 um wide, 21.6 um pitch                        vertical, sparse
-M8     1.6 um wide, 50 um pitch per rail                   ``VDD`` at y = 29.525 + 50j um (j = 0 to 2),
-                                                           ``VSS`` at y = 4.525 + 50j um (j = 0 to 3)
-M9     1.6 um wide, 50 um pitch per rail, the pins         ``VDD`` at x = 31.742 + 50i um,
-                                                           ``VSS`` at x = 6.742 + 50i um (i = 0 to 4)
+M7     0.544 um wide, 5.4 um pitch                         vertical
+M8     pairs of 2 um straps, 8 um apart, 50 um pitch       centred on ``VDD`` y = 29.525 + 50j um and
+       per rail, and single 2 um straps halfway between    ``VSS`` y = 4.525 + 50j um
+M9     pairs of 2 um straps, 8 um apart, 50 um pitch       centred on ``VDD`` x = 31.742 + 50i um and
+       per rail, the pins                                  ``VSS`` x = 6.742 + 50i um (i = 0 to 4)
 =====  ==================================================  ===========================================
 
 The macros' supply pins are M4 stripes, joined to the M5 straps that pass over them.
 
 Static IR drop is analysed with bumps on a 50 um square grid per rail, the two rails offset by 25 um in both directions.
-Each bump is a 16 um pad on M9 where its rail's M8 and M9 straps cross, which gives 15 ``VDD`` and 20 ``VSS`` bumps. The
-analysis feeds the grid at points every 2 um along the M9 strap under each pad (``signoff/fdl_unit.bumps.toml``, written by
-``make bumps``), with the macro powers of the specification (6 mW per ring macro, 4 mW for the coefficient macro, 2 mW per
-state macro).
+Each bump is a 16 um pad on M9 centred on the crossing of its rail's strap pairs, which gives 15 ``VDD`` and 20 ``VSS``
+bumps. The analysis feeds the grid at points every 2 um along each M9 strap of the rail under each pad
+(``signoff/fdl_unit.bumps.toml``, written by ``make bumps``, 270 points for ``VDD`` and 310 for ``VSS``), with the
+macro powers of the specification (6 mW per ring macro, 4 mW for the coefficient macro, 2 mW per state macro). The drop
+of run 08 is 2.11% on ``VDD`` and 1.75% on ``VSS``, worst at the state-store SRAM column (x = 164 um), at a workload
+power of 90.6 mW.
 
-The block takes the whole IR limit of 3% of the supply per rail, from those feed points to the cells. The chip must
-therefore place its bumps on the block's own M9 straps at these positions, with no chip grid between a bump and the block.
-A chip that feeds the block through a grid of its own must give that grid a share of the 3%, and the block must then be
-analysed again against the rest. The drop itself is not yet measured, because the power and IR checks of run 06 did not
-run.
+The block takes its whole drop within the IR limit of 3% of the supply per rail, from those feed points to the cells. The
+chip must therefore place its bumps on the block's own M9 straps at these positions, with no chip grid between a bump and
+the block, or else leave the block the 2.11% it needs and give the rest, 0.89%, to its own grid.
 
 Note that the die width (240.084 um) is not a multiple of the 50 um bump pitch, so the straps of abutted units do not
 continue one bump grid. The bump map of the chip must follow the straps of each unit.
@@ -256,7 +258,7 @@ The check passed on the routed database of run 06 with 3,682 sliced flops.
 
 The SRAM macros have a typical view only, so every figure that rests on their timing is an estimate. These are the setup
 and hold slack of the paths that start or end at a macro pin, at SS and FF, and the arrivals at the macro clock pins
-(312.2 to 326.7 ps at SS in run 06), which enter the block's skew. The IR drop will rest on the macro powers of the
+(312.2 to 326.7 ps at SS in run 06), which enter the block's skew. The IR drop rests on the macro powers of the
 specification, which are estimates too. The port arcs of the views do not rest on the macros, because no input port reaches
 a macro data pin and no macro output reaches an output port in the routed netlist of run 06.
 

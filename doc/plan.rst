@@ -159,7 +159,7 @@ coefficient and state reads ahead of the first operation          4
 two drain windows (residues of poles 18 and 19)                   8
 lane accumulate and sum out                                       4
 A - P and wave rounding                                           3
-history queue and output register, end 0 then end 1              3
+history queue and output register, end 0 then end 1                3
 Total                                                             105
 ================================================================  =========
 

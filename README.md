@@ -8,53 +8,63 @@ register files the states, and one SRAM the coefficients. A 256-bit node-voltage
 fixed latency of two cycles. The block is a flat ASAP7 design at 1.0 GHz, built with OpenROAD-flow-scripts and the project's
 own floorplan, power-grid, scan, slice-placement and clock scripts.
 
-![Routed fdl_unit, run 06, drawn from its GDS by make layout-picture: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 cyan, M8 and M9 supply straps in outline; the eight macros in the north band](runs/routed.png)
+![Floorplan of fdl_unit, run 08, drawn from its placed database by make picture: SRAM macros grey in the north band, the six lane slices and the two broadcast columns red, logic blue and flops orange, M8 and M9 bump straps in outline](runs/floorplan.png)
 
 ## Status
 
-The RTL is frozen at commit `c6c315d`. The frozen outline, from that commit's synthesized netlist at 53% starting
-utilization, is a core of 237.924 x 158.490 um in a die of 240.084 x 160.650 um (38,569.5 um2).
+The design is routed and has a GDS and its hand-off views, but it is not signed off. The RTL is frozen at commit `c6c315d`.
+The frozen outline, from that commit's synthesized netlist at 53% starting utilization, is a core of 237.924 x 158.490 um in
+a die of 240.084 x 160.650 um (38,569.5 um2, a goal of the specification that every run meets).
 
-The design is routed and has a GDS, but it is not signed off. `make signoff` was run once from a clean checkout of commit
-`eaac5f4` (run 06): synthesis to GDS, the full `signoff run` in both modes at SS, TT and FF, and the project's own checks
-on the routed database. Sign-off ended `SIGNOFF FAIL` with 22 checks passed, among them drc (0 violations), lvs, routing
-(no router marker, open or short), grid, clocks, sdc, constrained, exceptions, equiv and gatesim. Every miss is listed in
-`signoff/pending`. The figures below come from run 06 (commit `eaac5f4`) unless another run is named.
+The latest full build is run 08: `make signoff NUM_CORES=8` from a clean checkout of commit `c1f343d`, synthesis to GDS
+in 3 h 57 min. Its own sign-off ended `SIGNOFF FAIL` with 25 checks passed, where ir failed only on a pending row with
+nothing left under it. The same database was then judged with the configuration of commit `4b45e5e` (hand-off views
+rebuilt, `signoff run --record`, which wrote `runs/signoff.csv`): 26 checks passed, among them drc (0 violations), lvs,
+routing, power, parasitics, grid, clocks, sdc, constrained, exceptions, equiv, gatesim, rebuilt and goals. Two remain
+open, both in `signoff/pending`: hold at FF misses by 6.1 ps on 14 endpoints, and one pin has 328.1 ps of slew against 320
+ps. The figures below come from run 08 unless another run is named.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Lines per timestep (`+test=workload`) | at least 8 | 8 | `eaac5f4`, run 06 |
-| Line latency (`+test=workload`) | at most 112 cycles | 105 cycles | `eaac5f4`, run 06 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 19 of 20 (95%) | `eaac5f4`, run 06 |
-| Line and branch coverage | 90% | 99.9% and 99.7% | `eaac5f4`, run 06 |
-| Setup slack, routed, both modes, SS | 0 ps | open: -20.3 ps in `func` (64 endpoints), +6.73 ns in `shift` | `eaac5f4`, run 06 |
-| Hold slack, routed, both modes, all corners | 0 ps | open: -16.9 ps on a scan input path (12 endpoints at FF) | `eaac5f4`, run 06 |
-| Slew, both modes (SDC limit) | at most 320 ps | open: 35 pins over at SS, 101 at FF, worst 381 ps | `eaac5f4`, run 06 |
-| DRC, LVS, router markers | none | 0 violations, LVS pass, 0 markers | `eaac5f4`, run 06 |
-| Static IR drop per rail | at most 3% | open: the power check did not run (SPEF names, see pending) | `eaac5f4`, run 06 |
-| Clock skew and insertion at SS (plan) | 30 ps, 300 ps | own check on the routed database: 31.2 ps and 335.3 ps, both open; sign-off's skew 28.7 ps | `eaac5f4`, run 06 |
-| Starting utilization and aspect ratio | 53%, 1.5:1 | 53.04%, 1.501 | `c6c315d`, run 03 |
-| Standard cells | about 48,000 placed (estimate); planned 72,407 routed, as measured (Design Plan, section 10) | 72,407 routed, 55.2% utilization | `eaac5f4`, run 06 |
-| SLVT share of cells | at most 32% | 5.04% routed | `eaac5f4`, run 06 |
-| Slice check, routed database | pass | pass | `eaac5f4`, run 06 |
-| Scan shift through all eight chains, final netlist | pass | pass | `eaac5f4`, run 06 |
-| Four-state reset check | no unknown control output | pass | `eaac5f4`, run 06 |
+| Lines per timestep (`+test=workload`) | at least 8 | 8 | `c1f343d`, run 08 |
+| Line latency (`+test=workload`) | at most 112 cycles | 105 cycles | `c1f343d`, run 08 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 19 of 20 (95%) | `c1f343d`, run 08 |
+| Line and branch coverage | 90% | 99.9% and 99.7% | `c1f343d`, run 08 |
+| Setup slack, routed, both modes, SS | 0 ps | +11.4 ps in `func`, +6.69 ns in `shift` | `c1f343d`, run 08 |
+| Hold slack, routed, both modes, all corners | 0 ps | open: -6.1 ps at FF (14 endpoints, SRAM inputs among them) | `c1f343d`, run 08 |
+| Slew, both modes (SDC limit) | at most 320 ps | open: one pin at 328.1 ps (SS); 35 and 101 pins in run 06 | `c1f343d`, run 08 |
+| DRC, LVS, router markers | none | 0 violations, LVS pass, 0 markers | `c1f343d`, run 08 |
+| Static IR drop per rail | at most 3% | 2.11% (VDD), 1.75% (VSS), estimate on typical SRAM views | `c1f343d`, run 08 |
+| Power, workload at TT | reported | 90.6 mW, 63.4 mW of it in the macros (estimate) | `c1f343d`, run 08 |
+| Clock skew and insertion at SS (plan) | 30 ps, 300 ps | open: own check on the routed database 42.5 ps and 342.1 ps; sign-off's skew 40.3 ps; 25.6 ps and 291.8 ps at global route with the gate copies of `f4f0e86` | `c1f343d`, run 08; `f4f0e86`, run 11 |
+| Starting utilization and aspect ratio | 53%, 1.5:1 | 53.09%, 1.501 | `c1f343d`, run 08 |
+| Standard cells | about 48,000 placed (estimate); planned 72,407 routed, as measured (Design Plan, section 10) | 74,175 routed, 55.7% utilization | `c1f343d`, run 08 |
+| SLVT share of cells | at most 32% | 4.76% routed | `c1f343d`, run 08 |
+| Slice check, routed database | pass | pass | `c1f343d`, run 08 |
+| Scan shift through all eight chains, final netlist | pass | pass | `c1f343d`, run 08 |
+| Four-state reset check | no unknown control output | pass | `c1f343d`, run 08 |
+| Floorplan check with the pin order | pass | pass | `599ae36` check on run 08 |
 
-Run 06 found three faults of the project, fixed in commit `12761bc` but not yet rebuilt to GDS: the scan port buffers
-were named with bare brackets, so 32 nets lost their extracted parasitics and the power and IR checks could not run; two
-`[[allow]]` entries for header bits that the interface specification leaves unused were missing (structure now passes on
-the run 06 netlist, `signoff run --only structure`); and the floorplan check stopped on routed wires (it now passes on the
-run 06 database and fails on an M8 wire). A scripted ECO round on the routed database (`make eco`, `make eco-final`; run 07)
-repaired setup and hold in the flow's timing with the sign-off parasitics (setup from -18.3 to +10.1 ps, hold from -18.4
-to +3.1 ps, 67 buffers and 30 resized cells), but its detailed route was stopped by the end of the session after its first
-pass (1,116 violations), so it has no signed-off figure. `make ci` was last run from a clean
-clone at commit `12761bc` and passed.
+Run 08 was the first build with the rebuilt supply grid and the repair limits. The grid (M8 and M9 strap pairs through
+the bumps, M8 rows between them, M7 every 5.4 um, wider M5 straps and M5 straps over the SRAMs) took the static drop from
+8.13% and 5.96% (run 06) to 2.11% and 1.75%, and the repair limits of the flow SDC (nets above 24 loads split, repair to
+250 ps of slew) took setup at SS from -20.3 ps to +11.4 ps and the slew misses from 35 pins to one. The records are
+`runs/08_grid_and_rebuild.rst`, with the IR-drop pictures `runs/ir_run06.png` and `runs/ir_run08.png`, and the routed
+picture `runs/routed.png`.
+
+Three later changes are committed but not yet built to GDS: clock gates whose registers spread over 30 um or number over
+64 are copied per region before the tree (runs 10 and 11: the clock-tree check passes at global route, with 3,292 hold
+buffers after the tree against 4,933); the ECO round keeps the stored pin access and schedules its own detailed-route
+passes (run 09, tried on the kit's small gcd design only, not on this block); and `make views` builds the hand-off views,
+which `make signoff` now runs first. `make ci` passed from a clean clone at commit `f4f0e86` in 26 min at four threads.
 
 What is closed: the specification, interface, review table, reference model, cycle model, the full RTL at six lanes with
 all eight macros, the testbench with its ten runs, coverage and mutants, the constraints of both modes, the flow from RTL
-to GDS with DRC, LVS and routing clean, and the project's own checks on the routed database. What is open: setup, hold and
-slew at sign-off, IR drop and power, the clock tree's insertion against the plan's 300 ps, `runs/signoff.csv`, and the
-hand-off views.
+to GDS with DRC, LVS and routing clean, setup in both modes, static IR drop and power, the hand-off views (GDS, LEF, SS and
+FF Liberty, netlist, SPEF, standalone SDC of each mode), the pin order, the integration notes (`doc/integration.rst`) and
+the project's own checks on the routed database except the clock tree. What is open: hold at FF and one slew pin (for the
+ECO round), the clock tree's insertion and skew against the plan's 300 ps and 30 ps on a routed database, the ECO round on
+the full block inside `make signoff`, and release 1.0.
 
 ## Layout of the repository
 
@@ -71,6 +81,7 @@ hand-off views.
 | `doc/` | design plan, interface specification, review table, verification |
 | `runs/` | table and records of the runs that decided something |
 | `tests/` | test inputs written by the project (`tests/cases/`) |
+| `views/` | committed hand-off LEF and SS and FF timing models, generated by `make views` |
 
 ## Tools
 
@@ -85,12 +96,16 @@ The test command, which CI runs on every landing, is
     make ci
 
 It runs `signoff run signoff/fdl_unit.toml --only lock,design,bench,mutants,coverage`, the cycle model and the four-state
-reset check, then the flow through global placement and placement repair, `signoff run --early` on the placed database, and
-the floorplan check with its test on bad inputs. Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
+reset check, and, side by side with them, the flow through global placement and placement repair, `signoff run --early` on
+the placed database, the floorplan check with its test on bad inputs and the flow's own checks on planted faults. Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
 for the flow stages, `make model` for the cycle model, `make xcheck` for the four-state check, `make signoff` for the
-whole run to GDS, sign-off and the own checks on the routed database (`make check-layout`, `check-floorplan`, `xcheck`),
+whole run to GDS, the hand-off views, sign-off and the own checks on the routed database (`make views`,
+`check-views-spef`, `check-layout`, `check-floorplan`, `xcheck`),
 `make eco ECO_SIGNOFF=build/signoff/NAME` and `make eco-final` for a timing ECO round on the routed database from a
 sign-off run's parasitics (the result is the flow variant `eco`: `signoff run signoff/fdl_unit.toml -D variant=eco`), and
-`make layout-picture` for the routed picture from the GDS.
+`make layout-picture` for the routed picture from the GDS, `make picture` for the floorplan picture, `make ir-picture
+IR_RUN=build/signoff/NAME/ir` for the IR-drop map of a sign-off run, and `make bumps` for the IR feed points of the
+grid.
 
-A full build to GDS takes about four hours on eight threads and 28 GB of memory, most of it in detailed routing (run 06).
+A full build to GDS takes about four hours on eight threads and 28 GB of memory, most of it in detailed routing (runs 06
+and 08), and the sign-off run about 28 minutes more.
