@@ -100,7 +100,10 @@ configuration of commit ``4b45e5e`` wrote ``runs/signoff.csv``::
     SIGNOFF FAIL fdl_unit (not signed off): 26 passed; failed: ir, record; open: slack, electrical
 
 Its ``record`` failed for the same reason as ir, since the run itself wrote the file. Both rows were taken out of
-``signoff/pending``.
+``signoff/pending`` (commit ``b7ba08d``), and a second full run on the same database ended::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF OPEN fdl_unit (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, antenna, levels, faults
 
 The figures before and after are given below.
 

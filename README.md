@@ -19,10 +19,11 @@ a die of 240.084 x 160.650 um (38,569.5 um2, a goal of the specification that ev
 The latest full build is run 08: `make signoff NUM_CORES=8` from a clean checkout of commit `c1f343d`, synthesis to GDS
 in 3 h 57 min. Its own sign-off ended `SIGNOFF FAIL` with 25 checks passed, where ir failed only on a pending row with
 nothing left under it. The same database was then judged with the configuration of commit `4b45e5e` (hand-off views
-rebuilt, `signoff run --record`, which wrote `runs/signoff.csv`): 26 checks passed, among them drc (0 violations), lvs,
-routing, power, parasitics, grid, clocks, sdc, constrained, exceptions, equiv, gatesim, rebuilt and goals. Two remain
-open, both in `signoff/pending`: hold at FF misses by 6.1 ps on 14 endpoints, and one pin has 328.1 ps of slew against 320
-ps. The figures below come from run 08 unless another run is named.
+rebuilt, `signoff run --record`, which wrote `runs/signoff.csv`). With the pending rows of commit `b7ba08d`, a second
+full run on that database ended `SIGNOFF OPEN` with 28 checks passed, among them drc (0 violations), lvs, routing, power,
+ir, parasitics, grid, clocks, sdc, constrained, exceptions, equiv, gatesim, rebuilt, goals and record. Two remain open,
+both in `signoff/pending`: hold at FF misses by 6.1 ps on 14 endpoints, and one pin has 328.1 ps of slew against 320 ps.
+The figures below come from run 08 unless another run is named.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
