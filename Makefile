@@ -144,16 +144,18 @@ $(FLOW_FAULT_TARGETS): test-fault-%:
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
-# The whole sign-off: the hand-off views, the command, then the project's own
-# scripts on the final database and netlist. Every part runs, and any failure
-# fails the target.
+# The whole sign-off: the threshold-voltage ECO round on the flow's final
+# database (mk/eco.mk), the hand-off views of its result, the command, then
+# the project's own scripts on that database and netlist. Every part after
+# the round runs, and any failure fails the target.
 signoff: final
+	$(MAKE) --no-print-directory eco-vt eco-final
 	status=0; \
-	$(MAKE) --no-print-directory views || status=1; \
-	signoff run $(SIGNOFF) -D build=$(BUILD) || status=1; \
-	$(MAKE) --no-print-directory check-views-spef || status=1; \
-	$(MAKE) --no-print-directory check-layout LAYOUT_ODB=$(RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory check-floorplan PLACED=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory views VIEWS_VARIANT=$(ECO_VARIANT) || status=1; \
+	signoff run $(SIGNOFF) -D build=$(BUILD) -D variant=$(ECO_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory check-views-spef VIEWS_VARIANT=$(ECO_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory check-layout LAYOUT_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-floorplan PLACED=$(ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status
 

@@ -34,6 +34,7 @@ SCAN_ODB   ?= $(LAYOUT_ODB)
 SCAN_DIR   ?= $(CHECK_DIR)/scan-shift
 SCAN_SEED  ?= 1
 SCAN_LIBS   = $(filter-out %FAKE.lib,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_*.lib* \
+                                                $(KIT_LIB_DIR)/asap7sc7p5t_*_RVT_SS_nldm_*.lib* \
                                                 $(KIT_LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*))
 SCAN_MACROS = $(foreach macro,fakeram7_256x256 fakeram_256x128 fakeregfile_128x64,$(KIT_LIB_DIR)/$(macro).lib)
 

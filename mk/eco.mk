@@ -26,7 +26,34 @@ ECO_ROUTE_CLIP   ?= 14
 ECO_RESULTS       = $(BUILD)/results/asap7/fdl_unit/$(ECO_VARIANT)
 ECO_LOG           = $(BUILD)/logs/asap7/fdl_unit/$(ECO_VARIANT)/eco.log
 
-.PHONY: eco eco-final
+# The threshold-voltage round (flow/eco_vt.tcl) changes no wire: cells on
+# hold paths take slower twins and drivers of nets near the slew limit
+# faster ones, judged with the sign-off modes' SDC and the final SPEF of
+# ECO_FROM. It times the functional mode, then shift, then the functional
+# mode once more on the result, each in a session of its own, and writes
+# the variant's 5_route.odb; make signoff runs it after the flow:
+#   make eco-vt eco-final
+ECO_VT_HOLD_TARGET  ?= 3
+ECO_VT_SETUP_TARGET ?= 5
+ECO_VT_SLEW_TARGET  ?= 310
+ECO_RVT_LEF          = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+ECO_VT_LOGS          = $(BUILD)/logs/asap7/fdl_unit/$(ECO_VARIANT)
+ECO_VT_SWAPS         = $(ECO_RESULTS)/vt_swaps.txt
+
+# The flavours that the ECO variant may hold: its final report and GDS
+# merge read the RVT Liberty, abstracts and layout as well
+ECO_USE_VT = LVT SLVT RVT
+
+# One session: database in, database out, mode, log name
+eco_vt_session = ECO_IN_ODB=$(1) ECO_OUT_ODB=$(2) ECO_SDC=constraints/$(3).sdc \
+                 ECO_SPEF=$(ECO_FROM)/6_final.spef ECO_RVT_LEF=$(ECO_RVT_LEF) ECO_SWAPS=$(ECO_VT_SWAPS) \
+                 ECO_HOLD_TARGET=$(ECO_VT_HOLD_TARGET) ECO_SETUP_TARGET=$(ECO_VT_SETUP_TARGET) \
+                 ECO_SLEW_TARGET=$(ECO_VT_SLEW_TARGET) \
+                 openroad -no_init -threads 1 -exit flow/eco_vt.tcl > $(ECO_VT_LOGS)/$(4).log 2>&1 || \
+                 { tail -n 30 $(ECO_VT_LOGS)/$(4).log; echo "FAIL ECO session $(4)"; false; }; \
+                 grep '^ECO-VT' $(ECO_VT_LOGS)/$(4).log; grep -q '^ECO-VT: wrote ' $(ECO_VT_LOGS)/$(4).log
+
+.PHONY: eco eco-vt eco-final
 
 eco:
 	@test -f "$(ECO_SPEF_SLOW)" -a -f "$(ECO_SPEF_FAST)" || \
@@ -42,6 +69,20 @@ eco:
 	@grep -q '^ECO: wrote ' $(ECO_LOG) || { echo "FAIL the ECO round did not finish, see $(ECO_LOG)"; false; }
 	@test -f $(ECO_RESULTS)/5_route.odb -a -f $(ECO_RESULTS)/5_route.sdc
 
+eco-vt:
+	@test -f $(ECO_FROM)/6_final.odb -a -f $(ECO_FROM)/6_final.spef -a -f $(ECO_FROM)/5_route.sdc || \
+	  { echo "FAIL no final database, SPEF and SDC in $(ECO_FROM)"; false; }
+	rm -rf $(ECO_RESULTS) $(ECO_VT_LOGS)
+	mkdir -p $(ECO_RESULTS) $(ECO_VT_LOGS)
+	: > $(ECO_VT_SWAPS)
+	@$(call eco_vt_session,$(ECO_FROM)/6_final.odb,$(ECO_RESULTS)/vt_func.odb,func,vt_func)
+	@$(call eco_vt_session,$(ECO_RESULTS)/vt_func.odb,$(ECO_RESULTS)/vt_shift.odb,shift,vt_shift)
+	@$(call eco_vt_session,$(ECO_RESULTS)/vt_shift.odb,$(ECO_RESULTS)/5_route.odb,func,vt_func_again)
+	cp $(ECO_FROM)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	rm -f $(ECO_RESULTS)/vt_func.odb $(ECO_RESULTS)/vt_shift.odb
+	@echo "eco-vt: $$(wc -l < $(ECO_VT_SWAPS)) cells swapped, listed in $(ECO_VT_SWAPS)"
+
 eco-final:
 	@test -f $(ECO_RESULTS)/5_route.odb || { echo "FAIL no ECO database $(ECO_RESULTS)/5_route.odb"; false; }
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ASAP7_USE_VT="$(ECO_USE_VT)" \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

@@ -17,10 +17,10 @@ VIEWS_LOGS     = $(VIEWS_DIR)/logs
 VIEWS_THREADS  = 4
 VIEWS_RUN      = openroad -no_init -threads $(VIEWS_THREADS) -exit
 
-# The design's two Vt flavours at one corner (SS or FF), and the macros'
-# typical views
+# The kit's three Vt flavours at one corner (SS or FF), since the ECO round
+# may bring RVT cells, and the macros' typical views
 VIEWS_KIT_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-views_libs     = $(foreach vt,LVT SLVT,$(addprefix $(VIEWS_KIT_LIBS)/asap7sc7p5t_, \
+views_libs     = $(foreach vt,LVT RVT SLVT,$(addprefix $(VIEWS_KIT_LIBS)/asap7sc7p5t_, \
                    AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
                    OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
                    SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \

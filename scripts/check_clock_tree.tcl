@@ -23,7 +23,8 @@ proc fault {message} {
 # ---------------------------------------------------------------------------
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT SLVT} {
+# RVT cells come from the threshold-voltage ECO round
+foreach vt {LVT RVT SLVT} {
   foreach file [glob $library_dir/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*] {
     if {![string match *FAKE* $file]} {
       read_liberty $file
