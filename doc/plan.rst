@@ -209,7 +209,9 @@ insertion delay at SS, and registers on port paths within 30 ps of the mean arri
 
 The design has eight scan chains of about equal length, stitched by location after global placement. ASAP7 scan flops have
 only QN, so the chains invert and the scan test accounts for it. Standard cells use LVT first (flops and logic), with SLVT
-allowed up to 32% of the cell count.
+allowed up to 32% of the cell count. The threshold-voltage ECO round on the routed database (``flow/eco_vt.tcl``) then
+gives cells on hold paths their RVT twins and drivers of nets near the slew limit their SLVT twins; twins share outline
+and pins, so no wire changes (run 16).
 
 The clock tree departs from the first plan in its buffer: it is built from SLVT BUFx12 with M5 clock wires, because LVT
 buffers left the latest register at 381 ps against 331 ps with SLVT (run 05). The tree builder's delay buffers are taken

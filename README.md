@@ -18,12 +18,20 @@ a die of 240.084 x 160.650 um (38,569.5 um2, a goal of the specification that ev
 
 The latest full build is run 08: `make signoff NUM_CORES=8` from a clean checkout of commit `c1f343d`, synthesis to GDS
 in 3 h 57 min. Its own sign-off ended `SIGNOFF FAIL` with 25 checks passed, where ir failed only on a pending row with
-nothing left under it. The same database was then judged with the configuration of commit `4b45e5e` (hand-off views
-rebuilt, `signoff run --record`, which wrote `runs/signoff.csv`). With the pending rows of commit `b7ba08d`, a second
-full run on that database ended `SIGNOFF OPEN` with 28 checks passed, among them drc (0 violations), lvs, routing, power,
-ir, parasitics, grid, clocks, sdc, constrained, exceptions, equiv, gatesim, rebuilt, goals and record. Two remain open,
-both in `signoff/pending`: hold at FF misses by 6.1 ps on 14 endpoints, and one pin has 328.1 ps of slew against 320 ps.
-The figures below come from run 08 unless another run is named.
+nothing left under it. With the configuration of commit `4b45e5e` (views rebuilt, `signoff run --record`, which wrote
+`runs/signoff.csv`) and the pending rows of commit `b7ba08d`, a second full run on that database ended `SIGNOFF OPEN`
+with 28 checks passed. Two stayed open: hold at FF missed by 6.1 ps on 14 endpoints, and one pin had 328.1 ps of slew
+against 320 ps.
+
+Run 16 closed both on the same database without a route. The threshold-voltage ECO round (`flow/eco_vt.tcl`, `make
+eco-vt`, commit `77631c2`) gave 84 cells on hold paths their RVT twins and the two drivers of the slowest net their SLVT
+twins; twins share outline and pins, so no wire changed. The sign-off run on the result (`signoff run -D variant=vt`,
+with views rebuilt from it) passed every check, drc, lvs, routing, ir and rebuilt among them, and failed only on the two
+pending rows of slack and electrical, under which nothing failed any more: hold +1.51 ps at FF, +5.67 ps at TT, setup
++11.36 ps at SS, no pin over the slew limit (`runs/16_vt_eco.rst`). `make signoff` now runs the round on the flow's
+final database ahead of the views and sign-off. Run 16 is run 08's database, built by the flow of `c1f343d`, so it is
+not a clean `make signoff` of the current flow and the block is not signed off. The figures below come from run 08
+unless another run is named.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
@@ -31,18 +39,18 @@ The figures below come from run 08 unless another run is named.
 | Line latency (`+test=workload`) | at most 112 cycles | 105 cycles | `c1f343d`, run 08 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 19 of 20 (95%) | `c1f343d`, run 08 |
 | Line and branch coverage | 90% | 99.9% and 99.7% | `c1f343d`, run 08 |
-| Setup slack, routed, both modes, SS | 0 ps | +11.4 ps in `func`, +6.69 ns in `shift` | `c1f343d`, run 08 |
-| Hold slack, routed, both modes, all corners | 0 ps | open: -6.1 ps at FF (14 endpoints, SRAM inputs among them) | `c1f343d`, run 08 |
-| Slew, both modes (SDC limit) | at most 320 ps | open: one pin at 328.1 ps (SS); 35 and 101 pins in run 06 | `c1f343d`, run 08 |
-| DRC, LVS, router markers | none | 0 violations, LVS pass, 0 markers | `c1f343d`, run 08 |
+| Setup slack, routed, both modes, SS | 0 ps | +11.4 ps in `func`, +6.69 ns in `shift` | `c1f343d`, run 08; the same after the ECO round, run 16 |
+| Hold slack, routed, both modes, all corners | 0 ps | -6.1 ps at FF (14 endpoints) in run 08; +1.5 ps at FF after the ECO round (run 16) | `c1f343d`, run 08; `77631c2`, run 16 |
+| Slew, both modes (SDC limit) | at most 320 ps | one pin at 328.1 ps (SS) in run 08; none over the limit after the ECO round (run 16) | `c1f343d`, run 08; `77631c2`, run 16 |
+| DRC, LVS, router markers | none | 0 violations, LVS pass, 0 markers | `c1f343d`, run 08; `77631c2`, run 16 |
 | Static IR drop per rail | at most 3% | 2.11% (VDD), 1.75% (VSS), estimate on typical SRAM views | `c1f343d`, run 08 |
 | Power, workload at TT | reported | 90.6 mW, 63.4 mW of it in the macros (estimate) | `c1f343d`, run 08 |
-| Clock skew and insertion at SS (plan) | 30 ps, 300 ps | open: own check on the routed database 42.5 ps and 342.1 ps; sign-off's skew 40.3 ps; 25.6 ps and 291.8 ps at global route with the gate copies of `f4f0e86` | `c1f343d`, run 08; `f4f0e86`, run 11 |
+| Clock skew and insertion at SS (plan) | 30 ps, 300 ps | open: own check on the routed database 42.5 ps and 342.1 ps; sign-off's skew 40.3 ps; 29.8 ps and 298.3 ps at global route with the gate copies and margins of `e10f60d` | `c1f343d`, run 08; `e10f60d`, run 12 |
 | Starting utilization and aspect ratio | 53%, 1.5:1 | 53.09%, 1.501 | `c1f343d`, run 08 |
 | Standard cells | about 48,000 placed (estimate); planned 72,407 routed, as measured (Design Plan, section 10) | 74,175 routed, 55.7% utilization | `c1f343d`, run 08 |
 | SLVT share of cells | at most 32% | 4.76% routed | `c1f343d`, run 08 |
-| Slice check, routed database | pass | pass | `c1f343d`, run 08 |
-| Scan shift through all eight chains, final netlist | pass | pass | `c1f343d`, run 08 |
+| Slice check, routed database | pass | pass | `c1f343d`, run 08; `77631c2`, run 16 |
+| Scan shift through all eight chains, final netlist | pass | pass | `c1f343d`, run 08; `77631c2`, run 16 (with the RVT twins) |
 | Four-state reset check | no unknown control output | pass | `c1f343d`, run 08 |
 | Floorplan check with the pin order | pass | pass | `599ae36` check on run 08 |
 
@@ -53,31 +61,25 @@ the bumps, M8 rows between them, M7 every 5.4 um, wider M5 straps and M5 straps 
 `runs/08_grid_and_rebuild.rst`, with the IR-drop pictures `runs/ir_run06.png` and `runs/ir_run08.png`, and the routed
 picture `runs/routed.png`.
 
-Later changes are committed but not yet built to GDS or signed off. Clock gates whose registers spread over 30 um or
-number over 64 are copied per region before the tree (runs 10 and 11). Commit `e10f60d` answers run 08's two misses
-in the flow: the SRAM clock pins take 15 ps more hold uncertainty in the flow's SDC, the flow's hold margin goes from
-5 to 10 ps, and repair buffers every net longer than 100 um. Its clean rebuild, run 12, passed the clock-tree check
-at global route (skew 29.8 ps, latest register 298.3 ps) with 6,208 hold buffers after the tree, against 3,292 in
-run 11. Its detailed route ran about half again as slow as run 08's, on a loaded machine, and was stopped in its
-second pass, so it has no sign-off figure (`runs/12_margins_rebuild.rst`).
-
-The ECO round (`make eco`) repairs run 08's database with 59 cells, after which the flow's timer, with sign-off's SPEF,
-shows no hold or slew miss. Its detailed route is not yet local on the whole block. The stepped route builds every
-worker of the block (run 13: 38 min for the first pass, about 50 min for each repair pass, 28 GB), and the held
-route (`ECO_ROUTE=held`, `flow/eco_route.tcl`), which holds the nets far from the change, left 2,550 router markers
-after two passes, most of them end-of-line keep-out, which its passes did not clear (run 14). The round is therefore not part of `make signoff`,
-and no ECO database has been routed. `make ci` passed from clean clones at commits `e71b084` and `3cf71b9` in 26 min 20 s
-and 24 min 40 s at eight threads on an otherwise idle machine, against 29 min 40 s at the last landing, with the checks on the placed database
-now side by side.
+Commit `e10f60d` also answers run 08's misses in the flow: the SRAM clock pins take 15 ps more hold uncertainty in the
+flow's SDC, the hold margin goes from 5 to 10 ps, and repair buffers every net longer than 100 um. Its clean rebuilds
+(run 12, stopped in detailed route, and run 15) passed the clock-tree check at global route (skew 29.8 ps, latest
+register 298.3 ps) with 6,208 hold buffers after the tree, against 3,292 in run 11. Run 15 (`make signoff
+NUM_CORES=8` from a clean clone of `4c2aaa8`) was still in detailed route at this commit. An ECO round that adds cells
+(`make eco`) is still not local on the whole block (runs 13 and 14), and is not part of `make signoff`. `make ci`
+passed from a clean clone of `9c747fc` in 31 min 26 s, niced beside run 15's detailed route, and in 24 min 40 s at
+`3cf71b9` on an idle machine.
 
 What is closed: the specification, interface, review table, reference model, cycle model, the full RTL at six lanes with
 all eight macros, the testbench with its ten runs, coverage and mutants, the constraints of both modes, the flow from RTL
 to GDS with DRC, LVS and routing clean, setup in both modes, static IR drop and power, the hand-off views (GDS, LEF, SS and
 FF Liberty, netlist, SPEF, standalone SDC of each mode), the pin order, the integration notes (`doc/integration.rst`) and
-the project's own checks on the routed database except the clock tree. What is open: hold at FF and one slew pin (run 08;
-the flow margins of `e10f60d` and the ECO round are not yet proven on a routed database), the clock tree's insertion
-and skew against the plan's 300 ps and 30 ps on a routed database, a local ECO route inside `make signoff`, CI against
-its aim of 20 minutes (the flow to placement alone takes about 25), and release 1.0. The block is not signed off.
+the project's own checks on the routed database except the clock tree. Hold and slew are closed on run 08's database by
+the ECO round (run 16). What is open: one clean `make signoff` of the current flow with the ECO round to `SIGNOFF PASS`,
+after which the views and `runs/signoff.csv` are committed from it and the pending rows of slack and electrical go; the
+clock tree's insertion and skew against the plan's 300 ps and 30 ps on a routed database; an ECO round that adds cells
+and routes locally; CI against its aim of 20 minutes (the flow to placement alone takes about 25); and release 1.0. The
+block is not signed off.
 
 ## Layout of the repository
 
@@ -112,11 +114,12 @@ It runs `signoff run signoff/fdl_unit.toml --only lock,design,bench,mutants,cove
 reset check, and, side by side with them, the flow through global placement and placement repair, `signoff run --early` on
 the placed database, the floorplan check with its test on bad inputs and the flow's own checks on planted faults. Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
 for the flow stages, `make model` for the cycle model, `make xcheck` for the four-state check, `make signoff` for the
-whole run to GDS, the hand-off views, sign-off and the own checks on the routed database (`make views`,
-`check-views-spef`, `check-layout`, `check-floorplan`, `xcheck`),
-`make eco` and `make eco-final` for a timing ECO round on the routed database, with the flow's final extraction or,
+whole run to GDS, the threshold-voltage ECO round on the final database (`make eco-vt eco-final`, flow variant `eco`),
+the hand-off views of its result, sign-off (`signoff run signoff/fdl_unit.toml -D variant=eco`) and the own checks on
+the same database (`make views VIEWS_VARIANT=eco`, `check-views-spef`, `check-layout`, `check-floorplan`, `xcheck`),
+`make eco` and `make eco-final` for an ECO round that adds cells and routes them, with the flow's final extraction or,
 given `ECO_SIGNOFF=build/signoff/NAME`, a sign-off run's parasitics, and `ECO_ROUTE=stepped` (default) or `held` for its
-detailed route (the result is the flow variant `eco`: `signoff run signoff/fdl_unit.toml -D variant=eco`), and
+detailed route (neither is local on the whole block yet, runs 13 and 14), and
 `make layout-picture` for the routed picture from the GDS, `make picture` for the floorplan picture, `make ir-picture
 IR_RUN=build/signoff/NAME/ir` for the IR-drop map of a sign-off run, and `make bumps` for the IR feed points of the
 grid.
