@@ -2,8 +2,9 @@
 # eco_vt.tcl : threshold-voltage swap ECO on the routed database of fdl_unit
 # ---------------------------------------------------------------------------
 #
-# Closes small hold and slew misses without touching the wiring: a cell on a
-# hold path takes its slower twin (SLVT to LVT, LVT to RVT), and the driver
+# Closes small setup, hold and slew misses without touching the wiring: a
+# cell on a setup path takes its faster twin (RVT to LVT, LVT to SLVT), a
+# cell on a hold path its slower twin (SLVT to LVT, LVT to RVT), and the driver
 # of a net whose pins are near the slew limit takes its faster twin (RVT to
 # LVT, LVT to SLVT). The twins have the same outline and the same pins, so
 # the routed wires, the extracted SPEF and the placement stay as they are.
@@ -171,16 +172,16 @@ proc record { inst old new reason } {
   incr swapped
 }
 
-# --- 3. Hold: slow a cell on each path below the target --------------------
-set tried [dict create]
-for { set round 1 } { $round <= 40 } { incr round } {
-  set ends [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 500 \
-              -endpoint_path_count 1 -sort_by_slack]
-  if { [llength $ends] == 0 } { break }
-  # Path objects do not survive a swap, so each path is first read into
-  # names: its endpoint and the drivers on its data path
+# --- 3. Setup: speed a cell on each path below the target -------------------
+# The mirror of the hold step: a cell on the path takes its faster twin (RVT
+# to LVT, LVT to SLVT), tried in order of its hold slack, and the swap is
+# undone if the hold slack at the cell falls under the hold target, if a
+# driver of its inputs falls below a target that it met, or if the endpoint
+# does not gain
+proc path_work { kind target } {
   set work {}
-  foreach path_end $ends {
+  foreach path_end [find_timing_paths -path_delay $kind -slack_max $target -group_path_count 500 \
+                      -endpoint_path_count 1 -sort_by_slack] {
     set drivers {}
     foreach point [lrange [get_property $path_end points] 1 end] {
       set pin [get_property $point pin]
@@ -188,11 +189,65 @@ for { set round 1 } { $round <= 40 } { incr round } {
     }
     lappend work [list [get_full_name [get_property $path_end endpoint]] $drivers]
   }
+  return $work
+}
+proc endpoint_pin { name } {
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" } { set pin [get_ports $name] }
+  return $pin
+}
+set tried [dict create]
+for { set round 1 } { $round <= 20 } { incr round } {
+  # Path objects do not survive a swap, so each path is first read into
+  # names: its endpoint and the drivers on its data path
+  set work [path_work max $setup_target]
+  if { [llength $work] == 0 } { break }
   set progress 0
   foreach item $work {
     lassign $item end_name drivers
-    set end_pin [get_pins -quiet $end_name]
-    if { $end_pin eq "" } { set end_pin [get_ports $end_name] }
+    set end_pin [endpoint_pin $end_name]
+    set end_slack [get_property $end_pin slack_max]
+    if { $end_slack >= $setup_target } { continue }
+    set candidates {}
+    foreach name $drivers {
+      set pin [get_pins $name]
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if { $inst eq "NULL" || ![swappable $inst] } { continue }
+      if { [dict exists $tried setup $end_name [$inst getName]] } { continue }
+      set new [twin [[$inst getMaster] getName] -1]
+      if { $new eq "" } { continue }
+      lappend candidates [list [get_property $pin slack_min] $inst $new $name]
+    }
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+      lassign $candidate hold inst new name
+      dict set tried setup $end_name [$inst getName] 1
+      if { $hold < $hold_target } { break }
+      set around [neighbours $inst]
+      set around_before [slacks $around]
+      set old [swap $inst $new setup]
+      set new_slack [get_property $end_pin slack_max]
+      if { [get_property [get_pins $name] slack_min] >= $hold_target
+           && [neighbours_hold $around $around_before] && $new_slack > $end_slack } {
+        record $inst $old $new "setup $end_name [format %.2f $end_slack] -> [format %.2f $new_slack]"
+        set progress 1
+        break
+      }
+      swap $inst $old undo
+      incr undone
+    }
+  }
+  eco_summary "setup round $round, $swapped swaps"
+  if { !$progress } { break }
+}
+
+# --- 4. Hold: slow a cell on each path below the target --------------------
+for { set round 1 } { $round <= 40 } { incr round } {
+  set work [path_work min $hold_target]
+  if { [llength $work] == 0 } { break }
+  set progress 0
+  foreach item $work {
+    lassign $item end_name drivers
+    set end_pin [endpoint_pin $end_name]
     set end_slack [get_property $end_pin slack_min]
     if { $end_slack >= $hold_target } { continue }
     # The drivers on the data path, with the setup slack through each
@@ -201,14 +256,14 @@ for { set round 1 } { $round <= 40 } { incr round } {
       set pin [get_pins $name]
       set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
       if { $inst eq "NULL" || ![swappable $inst] } { continue }
-      if { [dict exists $tried $end_name [$inst getName]] } { continue }
+      if { [dict exists $tried hold $end_name [$inst getName]] } { continue }
       set new [twin [[$inst getMaster] getName] 1]
       if { $new eq "" } { continue }
       lappend candidates [list [get_property $pin slack_max] $inst $new $name]
     }
     foreach candidate [lsort -real -decreasing -index 0 $candidates] {
       lassign $candidate setup inst new name
-      dict set tried $end_name [$inst getName] 1
+      dict set tried hold $end_name [$inst getName] 1
       # Cells with under 10 ps of setup slack to spare are not tried
       if { $setup < $setup_target + 10 } { break }
       set around [neighbours $inst]
@@ -229,7 +284,7 @@ for { set round 1 } { $round <= 40 } { incr round } {
   if { !$progress } { break }
 }
 
-# --- 4. Slew: strengthen the driver of each net near the limit --------------
+# --- 5. Slew: strengthen the driver of each net near the limit --------------
 # The session's own limit sits below the specification's, so that extraction
 # noise does not reach it
 set_max_transition $slew_target [current_design]
@@ -289,7 +344,7 @@ for { set round 1 } { $round <= 5 } { incr round } {
 }
 set_max_transition 320 [current_design]
 
-# --- 5. Result ---------------------------------------------------------------
+# --- 6. Result ---------------------------------------------------------------
 eco_summary "after, $swapped swaps, $undone undone"
 puts "ECO-VT $mode: [llength [slew_violators]] pins above 320 ps after the swaps"
 close $swaps
