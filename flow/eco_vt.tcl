@@ -211,7 +211,7 @@ for { set round 1 } { $round <= 20 } { incr round } {
     set candidates {}
     foreach name $drivers {
       set pin [get_pins $name]
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       if { $inst eq "NULL" || ![swappable $inst] } { continue }
       if { [dict exists $tried setup $end_name [$inst getName]] } { continue }
       set new [twin [[$inst getMaster] getName] -1]
@@ -254,7 +254,7 @@ for { set round 1 } { $round <= 40 } { incr round } {
     set candidates {}
     foreach name $drivers {
       set pin [get_pins $name]
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       if { $inst eq "NULL" || ![swappable $inst] } { continue }
       if { [dict exists $tried hold $end_name [$inst getName]] } { continue }
       set new [twin [[$inst getMaster] getName] 1]
@@ -324,7 +324,8 @@ for { set round 1 } { $round <= 5 } { incr round } {
     set driver ""
     foreach candidate [get_pins -quiet -of_objects $net -filter "direction == output"] { set driver $candidate }
     if { $driver eq "" } { puts "ECO-VT $mode: $name has no cell driver, left"; continue }
-    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if { $inst eq "NULL" } { error "ECO-VT: no database cell drives $name" }
     if { ![swappable $inst] || [dict exists $tried slew [$inst getName]] } { continue }
     dict set tried slew [$inst getName] 1
     set new [twin [[$inst getMaster] getName] -1]
