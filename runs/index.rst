@@ -39,6 +39,8 @@ Run    Commit    Stage reached                               WNS      TNS      H
                  repair pass (repair figures before routing)
 14     e0bf9e3   held ECO route on run 08, stopped at pass   +13.7    0        +3.1    n/a       2,550   n/a     n/a
                  2 (repair figures before routing)
+15     6309d99   clean ``make signoff`` of 4c2aaa8 to GDS,    +9.0     0        +5.6    0         0       76,551  21,238
+                 ECO round and sign-off: SIGNOFF PASS
 16     77631c2   threshold-voltage ECO on run 08, GDS and    +11.4    0        +1.5    0         0       74,175  20,989
                  full sign-off (86 swaps, no new route)
 =====  ========  ==========================================  =======  =======  ======  ========  ======  ======  =========
@@ -59,4 +61,5 @@ Records:
 - ``12_margins_rebuild.rst``: the flow's hold margins and wire limit for run 08's misses, rebuilt to detailed route.
 - ``13_eco_full_block.rst``: the ECO round on the whole routed block, and why its detailed route was not local.
 - ``14_held_eco_route.rst``: a route of the changed nets alone, with the far nets held, on the small design and the block.
+- ``15_clean_signoff.rst``: the clean rebuild of the current flow, its ECO round and the first ``SIGNOFF PASS``.
 - ``16_vt_eco.rst``: the threshold-voltage ECO round on run 08's database, which needs no route, and its sign-off run.

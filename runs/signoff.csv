@@ -1,15 +1,15 @@
 name,figure,value
 fdl_unit,bench_line_latency_cycles,105
 fdl_unit,bench_lines_per_timestep,8
-fdl_unit,cell_area_um2,9931.17
+fdl_unit,cell_area_um2,10179.8
 fdl_unit,core_area_um2,37708.6
 fdl_unit,die_area_um2,38569.5
 fdl_unit,excepted_endpoints,0
 fdl_unit,exceptions,2
-fdl_unit,hold_slack_ns,-0.006074
+fdl_unit,hold_slack_ns,0.00559
 fdl_unit,period_ns,1
-fdl_unit,power_mw,90.6172
-fdl_unit,setup_slack_ns,0.011356
+fdl_unit,power_mw,91.9754
+fdl_unit,setup_slack_ns,0.008953
 fdl_unit,synth_cells,67458
-fdl_unit,timed_endpoints,40886
-fdl_unit,wire_length_um,602788
+fdl_unit,timed_endpoints,41142
+fdl_unit,wire_length_um,610649
