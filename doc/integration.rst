@@ -6,10 +6,10 @@ Yellowtail-FDL Integration Notes
 =======
 
 ``fdl_unit`` is a flat ASAP7 hard block, clocked at 1.0 GHz, of which the simulator chip carries 16 beside its
-network-solver tiles. It holds 74,175 standard cells (run 08) and eight SRAM macros in a band along its north edge. Its signal pins
+network-solver tiles. It holds 76,551 placed standard cells (run 15) and eight SRAM macros in a band along its north edge. Its signal pins
 sit on the south, west and east edges, and its supply pins are M9 straps. The figures in these notes come from run 06
-(commit ``eaac5f4``) or run 08 (commit ``c1f343d``), as each names. The block is not signed off, and its open items stand in the README and
-in ``signoff/pending``.
+(commit ``eaac5f4``), run 08 (commit ``c1f343d``) or run 15 (commit ``6309d99``, ``SIGNOFF PASS``), as each names. The
+plan's clock-tree targets are still missed, and the open items stand in the README and in ``signoff/pending``.
 
 The outline is given below.
 
@@ -70,20 +70,20 @@ buffer chain of its own. The figures are given below.
 =======================================  ===========================  ==========================================
 Figure                                   Value                        Source
 =======================================  ===========================  ==========================================
-mean clock arrival at the registers, SS  298.6 ps                     sign-off, run 08
-mean clock arrival at the registers, TT  226.6 ps                     sign-off, run 08
-mean clock arrival at the registers, FF  186.4 ps                     sign-off, run 08
-clock skew, SS                           40.3 ps                      sign-off, run 08
-skew of the port registers               18.4 ps                      sign-off, run 08
-register arrivals, SS, late derate       299.6 to 342.1 ps            ``make check-clock-tree``, run 08
-clock tree path in the SS view           251.0 to 321.9 ps            ``views/fdl_unit_ss.lib``, run 08
-clock tree path in the FF view           159.6 to 216.9 ps            ``views/fdl_unit_ff.lib``, run 08
+mean clock arrival at the registers, SS  259.9 ps                     sign-off, run 15
+mean clock arrival at the registers, TT  198.6 ps                     sign-off, run 15
+mean clock arrival at the registers, FF  164.9 ps                     sign-off, run 15
+clock skew, SS                           32.0 ps                      sign-off, run 15
+skew of the port registers               15.3 ps                      sign-off, run 15
+register arrivals, SS, late derate       258.1 to 293.2 ps            ``make check-clock-tree``, run 15
+clock tree path in the SS view           212.2 to 303.3 ps            ``views/fdl_unit_ss.lib``, run 15
+clock tree path in the FF view           138.4 to 206.0 ps            ``views/fdl_unit_ff.lib``, run 15
 =======================================  ===========================  ==========================================
 
 Every port budget counts from the mean clock arrival at the unit's registers. The chip must therefore balance each unit's
 ``clk`` pin as a sink whose own insertion delay is the mean arrival above (the Liberty views carry it as the clock tree
 path of ``clk``), so that the unit's port registers are clocked
-together with the solver's registers and with the neighbouring units. Note that the insertion falls by 112 ps from SS to
+together with the solver's registers and with the neighbouring units. Note that the insertion falls by 95 ps from SS to
 FF, which the chip tree must follow at both corners. The plan's targets (300 ps of insertion and 30 ps of skew at SS) are
 still open on the project's own check.
 
@@ -213,7 +213,8 @@ TT      0.70 V, 25 C                the only view of the SRAM macros, used at SS
                                     derate of 10%
 ======  ==========================  ==============================================================
 
-No run record covers the views yet.
+The committed LEF and Liberty views come from the eco database of run 15 (``runs/15_clean_signoff.rst``), whose
+sign-off run held them equal to the rebuilt ones.
 
 10 Slice Placement and Check
 ============================
@@ -267,5 +268,7 @@ a macro data pin and no macro output reaches an output port in the routed netlis
 
 The pins placed by ``flow/pins.tcl`` from the pin order file were compared with those of run 06 (name, edge, layer and box
 of all 793 pins, on its floorplan and on its final database) and were equal. The floorplan check passed on run 06's placed
-and final databases. Not yet run: the views, the timing of abutted units through the broadcast, the insertion delay in the
-views, static IR drop, and any check of the chip's bump map against the block's straps.
+and final databases, and on run 15's final database. The views were rebuilt from run 15 and held equal to the
+committed ones by its sign-off run, and the static IR drop was run on runs 08 and 15. Not yet run: the timing of abutted
+units through the broadcast, a chip tree balanced to the insertion delay in the views, and any check of the chip's bump
+map against the block's straps.
