@@ -13,7 +13,9 @@ own floorplan, power-grid, scan, slice-placement and clock scripts.
 ## Status
 
 `signoff run` gives `SIGNOFF PASS` for `fdl_unit` on the database of run 15, with 29 checks passed and none open. The
-RTL is frozen at commit `c6c315d`. The frozen outline, from that commit's synthesized netlist at 53% starting
+plan's clock-tree targets (300 ps of insertion, 30 ps of skew) are still missed on that database and stand in
+`signoff/pending`, so the block is not yet signed off against the plan and not released. The RTL is frozen at commit
+`c6c315d`. The frozen outline, from that commit's synthesized netlist at 53% starting
 utilization, is a core of 237.924 x 158.490 um in a die of 240.084 x 160.650 um (38,569.5 um2, a goal of the
 specification that every run meets).
 
