@@ -60,8 +60,9 @@ The project's own checks on run 15's database passed except the clock tree. The 
 (298.3 ps, 29.8 ps) and misses it once routed: the SRAM clock chains end late (`state_ram_3` at 322.9 ps, the
 coefficient SRAM at 305.5 ps) and the registers spread 35.1 ps. The row stays in `signoff/pending` with the three
 routed attempts (runs 06, 08 and 15). An ECO round that adds cells (`make eco`) is still not local on the whole block
-(runs 13 and 14) and is not part of `make signoff`. `make ci` passed from a clean clone of `9c747fc` in 31 min 26 s,
-niced beside run 15's detailed route, and in 24 min 40 s at `3cf71b9` on an idle machine, against an aim of 20 minutes.
+(runs 13 and 14) and is not part of `make signoff`. `make ci` passed from a clean clone of `d8b8370` in 21 min 45 s
+on an idle machine at eight threads (31 min 26 s at `9c747fc`, niced beside run 15's detailed route), against an aim of
+20 minutes.
 
 What is closed: the specification, interface, review table, reference model, cycle model, the full RTL at six lanes
 with all eight macros, the testbench with its ten runs, coverage and mutants, the constraints of both modes, the flow
