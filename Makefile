@@ -165,4 +165,4 @@ signoff: final
 # ---------------------------------------------------------------------------
 # Project checks
 # ---------------------------------------------------------------------------
-include mk/project.mk mk/verify.mk mk/checks.mk mk/eco.mk mk/views.mk
+include mk/project.mk mk/verify.mk mk/checks.mk mk/eco.mk mk/views.mk mk/route.mk
