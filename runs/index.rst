@@ -74,3 +74,7 @@ Records:
 - ``17_uninterrupted_signoff.rst``: one uninterrupted ``make signoff`` of a single commit from a clean clone.
 - ``18_clock_chains.rst``: why run 15's SRAM clock pins end late, taps near the SRAM, and the clock balanced again on
   the extracted wires.
+- ``19_clock_chains_signoff.rst``: ``make signoff`` of the flow with the SRAM chain taps; the routed clock tree meets the
+  plan.
+- ``20_m2_window_study.rst``: where the first detailed-route pass's M2 end-of-line markers come from, on a window of the
+  block.
