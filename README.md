@@ -12,74 +12,74 @@ own floorplan, power-grid, scan, slice-placement and clock scripts.
 
 ## Status
 
-`signoff run` gives `SIGNOFF PASS` for `fdl_unit` on the database of run 17, with 30 checks passed and none open. Run 17
-is one uninterrupted `make signoff NUM_CORES=8` from a clean clone of commit `0b5071d`: the flow to GDS (4 h 55 min),
-the threshold-voltage ECO round, the views, the sign-off run and the project's own checks, 5 h 41 min in all
-(`runs/17_uninterrupted_signoff.rst`). Every figure equals run 15's, and the views it rebuilt equal the committed ones.
-Its own clock-tree check failed, so the make ended with an error after every other step had passed: the plan's
-clock-tree targets (300 ps of insertion, 30 ps of skew) are still missed and stand in `signoff/pending`, so the block is
-not yet signed off against the plan and not released. The RTL is frozen at commit `c6c315d`. The frozen outline, from
-that commit's synthesized netlist at 53% starting utilization, is a core of 237.924 x 158.490 um in a die of 240.084 x
+Run 19 is one uninterrupted `make signoff NUM_CORES=8` from a clean clone of commit `80ba0d4`, 5 h 38 min in all
+(`runs/19_clock_chains_signoff.rst`). Its flow takes the SRAM clock chain taps and the ECO round's clock step of
+`9af67d1`, and the routed clock tree meets the plan for the first time: the project's clock-tree check on the eco
+database gives 262.5 to 289.7 ps of insertion at SS and 27.2 ps of skew, against 300 ps and 30 ps, with every SRAM clock
+pin at 266.5 to 278.3 ps. Scan shift through all eight chains, the slice, SLVT, floorplan and four-state checks passed on
+the same database. The make's own `signoff run` failed on two checks of the commit, not of the design: the committed
+views were run 15's (`rebuilt`) and `runs/signoff.csv` held run 15's wire length (`record`). Commit `34b308a` takes the
+views that run 19 rebuilt and closes the clock-tree row, so `signoff/pending` is empty; its flow equals `80ba0d4`'s, and
+the commits between add only the routing-window tools, views and records. `signoff run --record` and `--release` were
+started on run 19's database at `34b308a`, each in its own folder, and had not ended when this README was written:
+the block is not yet released, and `runs/signoff.csv` is still run 15's. The RTL is frozen at commit `c6c315d`. The frozen outline, from that
+commit's synthesized netlist at 53% starting utilization, is a core of 237.924 x 158.490 um in a die of 240.084 x
 160.650 um (38,569.5 um2, a goal of the specification that every run meets).
 
-The round gave seven buffers on the history output paths their SLVT twins, which took setup from -0.12 to +8.95 ps,
-and one scan-enable driver its SLVT twin for slew; twins share outline and pins, so no wire changed. `runs/signoff.csv`
-was written by run 15 (`runs/15_clean_signoff.rst`, the same flow stopped after its GDS and finished with `6309d99`),
-and run 17's record check held its figures to it within 2%. The commits after `0b5071d` change the clock tree step and
-the ECO round (`9af67d1`, run 18), so `make signoff` of the current commit builds a different tree, which no routed run
-has yet shown. The figures below come from run 17 unless another run is named.
+The ECO round of run 19 swapped eight clock buffers to balance the tree on extracted wires and found no setup, hold or
+slew pin to repair. The figures below come from run 19 unless another run is named.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Lines per timestep (`+test=workload`) | at least 8 | 8 | `0b5071d`, run 17 |
-| Line latency (`+test=workload`) | at most 112 cycles | 105 cycles | `0b5071d`, run 17 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 90% and 95% in control (27 of 30 and 19 of 20 in run 08) | `0b5071d`, run 17 |
-| Line and branch coverage | 90% | 99.9% and 99.7% | `0b5071d`, run 17 |
-| Setup slack, routed, both modes, SS | 0 ps | +8.95 ps in `func`, +6.70 ns in `shift` | `0b5071d`, run 17 |
-| Hold slack, routed, both modes, all corners | 0 ps | +5.59 ps (FF), +10.7 ps (TT), +18.6 ps (SS) | `0b5071d`, run 17 |
-| Slew, both modes (SDC limit) | at most 320 ps | no pin over the limit | `0b5071d`, run 17 |
-| DRC, LVS, router markers | none | 0 violations, LVS pass, 0 markers | `0b5071d`, run 17 |
-| Static IR drop per rail | at most 3% | 2.11% on the worst rail, estimate on typical SRAM views | `0b5071d`, run 17 |
-| Power, workload at TT | reported | 91.98 mW, 63.37 mW of it in the macros (estimate) | `0b5071d`, run 17 |
-| Clock skew and insertion at SS (plan) | 30 ps, 300 ps | open: own check on the routed database 64.7 ps and 322.9 ps (registers alone 35.1 ps and 293.2 ps, two SRAM clock chains late, run 18); sign-off's skew 32.0 ps | `0b5071d`, run 17 |
+| Lines per timestep (`+test=workload`) | at least 8 | 8 | `80ba0d4`, run 19 |
+| Line latency (`+test=workload`) | at most 112 cycles | 105 cycles | `80ba0d4`, run 19 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 90% and 95% in control (27 of 30 and 19 of 20 in run 08) | `80ba0d4`, run 19 |
+| Line and branch coverage | 90% | 99.9% and 99.7% | `80ba0d4`, run 19 |
+| Setup slack, routed, both modes, SS | 0 ps | +4.08 ps in `func`, +6.69 ns in `shift` | `80ba0d4`, run 19 |
+| Hold slack, routed, both modes, all corners | 0 ps | +5.46 ps (FF), +13.6 ps (TT), +18.7 ps (SS) | `80ba0d4`, run 19 |
+| Slew, both modes (SDC limit) | at most 320 ps | no pin over the limit | `80ba0d4`, run 19 |
+| DRC, LVS, router markers | none | 0 violations, LVS pass, 0 markers | `80ba0d4`, run 19 |
+| Static IR drop per rail | at most 3% | 2.11% on VDD, 1.75% on VSS, estimate on typical SRAM views | `80ba0d4`, run 19 |
+| Power, workload at TT | reported | 91.44 mW, 63.37 mW of it in the macros (estimate) | `80ba0d4`, run 19 |
+| Clock skew and insertion at SS (plan) | 30 ps, 300 ps | 27.2 ps and 289.7 ps latest (262.5 ps earliest), own check on the routed database; sign-off's skew 28.4 ps | `80ba0d4`, run 19 |
 | Starting utilization and aspect ratio | 53%, 1.5:1 | 53.09%, 1.501 | `c1f343d`, run 08 (same outline in run 17) |
-| Standard cells | about 48,000 placed (estimate); planned 72,407 routed, as measured (Design Plan, section 10) | 76,551 placed cells in the final database, 56.3% utilization | `0b5071d`, run 17 |
-| SLVT share of cells | at most 32% | 4.94% | `0b5071d`, run 17 |
-| Slice check, routed database | pass | pass | `0b5071d`, run 17 |
-| Scan shift through all eight chains, final netlist | pass | pass | `0b5071d`, run 17 |
-| Four-state reset check | no unknown control output | pass | `0b5071d`, run 17 |
-| Floorplan check with the pin order | pass | pass | `0b5071d`, run 17 |
+| Standard cells | about 48,000 placed (estimate); planned 72,407 routed, as measured (Design Plan, section 10) | 75,886 placed cells in the final database, 56.1% utilization | `80ba0d4`, run 19 |
+| SLVT share of cells | at most 32% | 4.95% | `80ba0d4`, run 19 |
+| Slice check, routed database | pass | pass | `80ba0d4`, run 19 |
+| Scan shift through all eight chains, final netlist | pass | pass | `80ba0d4`, run 19 |
+| Four-state reset check | no unknown control output | pass | `80ba0d4`, run 19 |
+| Floorplan check with the pin order | pass | pass | `80ba0d4`, run 19 |
 
 Earlier builds are in `runs/index.rst`. Run 08 (`c1f343d`) was the first with the rebuilt supply grid (M8 and M9
 strap pairs through the bumps, M7 every 5.4 um, M5 straps over the SRAMs), which took the static drop from 8.13% to
 2.11%, and with the repair limits of the flow SDC; it missed hold at FF by 6.1 ps and slew on one pin by 8.1 ps. Commit
 `e10f60d` added hold margins and a wire limit to the flow for those misses, and run 16 closed both on run 08's own
 database with the ECO round (hold +1.51 ps, no slew miss). The IR-drop pictures are `runs/ir_run06.png` and
-`runs/ir_run08.png`, and the routed picture of run 15 is `runs/routed.png` (run 17's figures are the same; its picture was not drawn).
+`runs/ir_run08.png`, and the routed picture of run 19 is `runs/routed.png` (`make layout-picture` on its eco GDS).
 
-The project's own checks on run 17's database passed except the clock tree (the same figures as run 15). The tree
-met the plan on the global-route database with placement estimates (298.3 ps, 29.8 ps, run 12) and misses it once
-routed: two SRAM clock chains end late (`state_ram_3` at 322.9 ps, the coefficient SRAM at 305.5 ps) and the registers
-spread 35.1 ps. The row stays in `signoff/pending` with the three routed attempts (runs 06, 08 and 15; run 17 repeats
-run 15). Run 18 found the cause: global routing sent two SRAM chain stages round the full row under the SRAMs, and the
-registers arrive unevenly earlier on extracted wires than on the tree step's estimate. Commit `9af67d1` changes the
+The clock-tree targets were missed on three routed attempts (runs 06, 08 and 15; run 17 repeated run 15 at 322.9 ps
+and 64.7 ps). Run 18 found the cause: global routing sent two SRAM chain stages round the full row under the SRAMs, and
+the registers arrive unevenly earlier on extracted wires than on the tree step's estimate. Commit `9af67d1` changed the
 flow for both (chain taps near each SRAM; a clock step in the ECO round that balances the tree again on the extracted
-wires), which run 18 judged at global route (293.9 ps, 25.4 ps, no chain stage detoured) and on run 15's routed
-database (registers 35.1 to 25.3 ps of spread, partial sign-off passed) (`runs/18_clock_chains.rst`); no routed run of
-that flow exists yet. An ECO round that adds cells (`make eco`) is still not local on the whole block
-(runs 13 and 14) and is not part of `make signoff`. `make ci` passed from a clean clone of `d8b8370` in 21 min 45 s
-on an idle machine at eight threads, against an aim of 20 minutes. Since `544f0c8` its placement leaves out the flow's
-metric reports, which no CI check reads: from clean clones, niced beside run 17's detailed route, `9af67d1` took
-27 min 46 s and `544f0c8` 21 min 01 s (floorplan 93 to 32 s, global placement 464 to 357 s, repair 189 to 65 s,
-detailed placement 318 to 204 s). From a clean clone of `36914b4` on an idle machine it passed in 19 min 02 s, within the aim.
+wires), and run 19 is the first routed run of that flow. An ECO round that adds cells (`make eco`) is still not local on
+the whole block (runs 13 and 14) and is not part of `make signoff`. `make ci` passed from a clean clone of `36914b4` in
+19 min 02 s on an idle machine, within the aim of 20 minutes, and from a clean clone of `9410088` in 21 min 16 s beside
+run 19's detailed route.
+
+Run 20 (`runs/20_m2_window_study.rst`) traced the first detailed-route pass's M2 end-of-line markers, on a window of a
+third of the block (`make grt-plain`, `make route-window`, `make route-markers`), to the pin access inside a few cell
+families with short, adjacent input pins (AO221, AO32, OA211), not to neighbouring cells. Leaving out AO221x1, AO32x1
+and OA211x2 took the window's markers down by 16%, and synthesis put AO221x2, with the same pins and rate, in their
+place. No cell-set change is in the flow.
 
 What is closed: the specification, interface, review table, reference model, cycle model, the full RTL at six lanes
 with all eight macros, the testbench with its ten runs, coverage and mutants, the constraints of both modes, the flow
-from RTL to GDS with the ECO round, one uninterrupted `make signoff` of a single commit (run 17), sign-off (`SIGNOFF PASS`, runs 15 and 17) with setup, hold, slew, DRC, LVS, routing, IR
-drop and power, the hand-off views (GDS, LEF, SS and FF Liberty, netlist, SPEF, standalone SDC of each mode), the pin
-order, the integration notes (`doc/integration.rst`) and the project's own checks except the clock tree. What is open:
-the plan's clock-tree targets on the routed database (a routed run of `9af67d1`'s flow), release 1.0, a local route for an ECO that adds cells, and the cause of the slow detailed route (M2 end-of-line
-markers).
+from RTL to GDS with the ECO round, one uninterrupted `make signoff` of a single commit (runs 17 and 19), setup, hold,
+slew, DRC, LVS, routing, IR drop and power, the plan's clock-tree targets on the routed database (run 19), the hand-off
+views (GDS, LEF, SS and FF Liberty, netlist, SPEF, standalone SDC of each mode), the pin order, the integration notes
+(`doc/integration.rst`) and the project's own checks. What is open: a local route for an ECO that adds cells, and the
+first detailed-route pass's M2 end-of-line markers (3 h 35 min of detailed routing in run 19), whose cause run 20 shows
+but whose fix is not in the flow.
 
 ## Layout of the repository
 
