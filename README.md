@@ -20,9 +20,10 @@ pin at 266.5 to 278.3 ps. Scan shift through all eight chains, the slice, SLVT, 
 the same database. The make's own `signoff run` failed on two checks of the commit, not of the design: the committed
 views were run 15's (`rebuilt`) and `runs/signoff.csv` held run 15's wire length (`record`). Commit `34b308a` takes the
 views that run 19 rebuilt and closes the clock-tree row, so `signoff/pending` is empty; its flow equals `80ba0d4`'s, and
-the commits between add only the routing-window tools, views and records. `signoff run --record` and `--release` were
-started on run 19's database at `34b308a`, each in its own folder, and had not ended when this README was written:
-the block is not yet released, and `runs/signoff.csv` is still run 15's. The RTL is frozen at commit `c6c315d`. The frozen outline, from that
+the commits between add only the routing-window tools, views and records. On run 19's database at `34b308a`,
+`signoff run --record` ended `SIGNOFF PASS` (29 checks passed) and wrote `runs/signoff.csv`, and `signoff run
+--release` ended `SIGNOFF PASS fdl_unit: 30 passed; not applicable: frozen, antenna, levels, faults`. Commit `34b308a`
+(flow of `80ba0d4`, figures of run 19) is release 1.0 of `fdl_unit`. The RTL is frozen at commit `c6c315d`. The frozen outline, from that
 commit's synthesized netlist at 53% starting utilization, is a core of 237.924 x 158.490 um in a die of 240.084 x
 160.650 um (38,569.5 um2, a goal of the specification that every run meets).
 
