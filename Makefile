@@ -24,7 +24,7 @@ RESULTS = $(BUILD)/results/asap7/fdl_unit/base
 PLACED  = $(RESULTS)/3_place.odb
 CHECKS  = $(BUILD)/checks
 
-.PHONY: synth floorplan place cts route final picture layout-picture bumps count-cells pin-table ir-picture
+.PHONY: synth floorplan place cts route final picture layout-picture bumps count-cells hold-classes pin-table ir-picture
 .PHONY: ci-flow check-floorplan test-check-floorplan test-flow-checks signoff
 
 # ---------------------------------------------------------------------------
@@ -62,6 +62,11 @@ ir-picture:
 # Cell count of the final database by unit and kind (Design Plan, section 10)
 count-cells:
 	IN_ODB=$(RESULTS)/6_final.odb openroad -no_init -exit scripts/count_cells.tcl
+
+# Hold buffers by the endpoint class they delay, on any database
+HOLD_ODB ?= $(RESULTS)/6_final.odb
+hold-classes:
+	IN_ODB=$(HOLD_ODB) openroad -no_init -threads 1 -exit scripts/hold_classes.tcl
 
 # Pin summary of the integration notes, from the pin order
 pin-table:
