@@ -51,6 +51,15 @@ Run    Commit    Stage reached                               WNS      TNS      H
                  on run 15 (scratch), and the ECO clock
                  step on run 15's database, partial
                  sign-off
+19     80ba0d4   one uninterrupted ``make signoff`` of       +4.1     0        +5.5    0         0       75,886  n/a
+                 80ba0d4 from a clean clone; release 1.0
+                 (``34b308a``) signed off on its database
+20     9410088   first detailed-route pass on a window,      n/a      n/a      n/a     0         4,052   n/a     n/a
+                 M2 markers by cell family, one cell-set
+                 variant (markers of the window)
+22     98b98b3   hold buffers by class, HB cells and four    +0.8     n/a      n/a     0         4,005   n/a     21,173
+                 families barred: tree step and routing
+                 window (markers of the window)
 =====  ========  ==========================================  =======  =======  ======  ========  ======  ======  =========
 
 Records:
@@ -78,3 +87,5 @@ Records:
   plan.
 - ``20_m2_window_study.rst``: where the first detailed-route pass's M2 end-of-line markers come from, on a window of the
   block.
+- ``22_cell_set_window.rst``: hold buffers by endpoint class, the HB delay cells freed and four cell families barred,
+  judged at the tree step and on the routing window.
