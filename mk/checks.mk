@@ -16,12 +16,12 @@ KIT_LIB_DIR   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 run_logged = $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
 
 .PHONY: check-layout test-layout-checks
-.PHONY: check-scan-shift check-slices check-slvt check-clock-tree
+.PHONY: check-scan-shift check-slices check-slvt check-clock-tree check-port-slack port-paths-ff test-check-port-slack
 .PHONY: test-check-scan-shift test-check-slices test-check-slvt test-check-clock-tree
 
-check-layout: check-scan-shift check-slices check-slvt check-clock-tree
+check-layout: check-scan-shift check-slices check-slvt check-clock-tree check-port-slack port-paths-ff
 
-test-layout-checks: test-check-scan-shift test-check-slices test-check-slvt test-check-clock-tree
+test-layout-checks: test-check-scan-shift test-check-slices test-check-slvt test-check-clock-tree test-check-port-slack
 
 # ---------------------------------------------------------------------------
 # Scan shift
@@ -163,3 +163,43 @@ test-check-clock-tree:
 	grep -E '^Latest sink: +g_lane\[0\]\.u_lane\.x_q\[0\]' $(CLOCK_TEST_DIR)/check.log
 	grep -E 'FAIL (skew|insertion delay) .* is over the target' $(CLOCK_TEST_DIR)/check.log
 	@echo "test-check-clock-tree: the bad input failed as it must"
+
+# ---------------------------------------------------------------------------
+# Port groups
+# ---------------------------------------------------------------------------
+# Setup slack of every port group at SS, against 30 ps, with the worst path
+# of the mode and of each group written as report excerpts. port-paths-ff
+# writes the hold paths at FF with no bar beyond zero.
+PORT_ODB    ?= $(LAYOUT_ODB)
+PORT_SPEF   ?= $(basename $(PORT_ODB)).spef
+PORT_MIN_PS ?= 30
+port_libs    = $(foreach vt,LVT RVT SLVT,$(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_, \
+                 AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                 OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+                 SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
+               $(foreach macro,fakeram7_256x256 fakeram_256x128 fakeregfile_128x64,$(KIT_LIB_DIR)/$(macro).lib)
+port_run     = PORT_ODB=$(PORT_ODB) PORT_SPEF=$(PORT_SPEF) PORT_SDC=constraints/func.sdc \
+               PORT_LIBS="$(call port_libs,$(1))" PORT_CHECK=$(2) PORT_MIN_PS=$(3) PORT_REPORT=$(4) \
+               $(OPENROAD_RUN) scripts/port_slack.tcl
+
+check-port-slack:
+	mkdir -p $(CHECK_DIR)
+	@$(call run_logged,$(call port_run,SS,max,$(PORT_MIN_PS),$(CHECK_DIR)/port_paths_ss.rpt),$(CHECK_DIR)/port_slack.log)
+
+port-paths-ff:
+	mkdir -p $(CHECK_DIR)
+	@$(call run_logged,$(call port_run,FF,min,0,$(CHECK_DIR)/port_paths_ff.rpt),$(CHECK_DIR)/port_paths_ff.log)
+
+# A bar that no port group can meet must fail, and so must a missing SPEF
+PORT_TEST_DIR = $(CHECK_DIR)/test-port-slack
+
+test-check-port-slack:
+	rm -rf $(PORT_TEST_DIR)
+	mkdir -p $(CHECK_DIR)
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-port-slack \
+	  PORT_MIN_PS=2000 CHECK_DIR=$(PORT_TEST_DIR) > $(PORT_TEST_DIR).bar.log 2>&1
+	grep -E '^FAIL smp ports: .* against at least 2000 ps' $(PORT_TEST_DIR).bar.log
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-port-slack \
+	  PORT_SPEF=/nonexistent.spef CHECK_DIR=$(PORT_TEST_DIR) > $(PORT_TEST_DIR).spef.log 2>&1
+	grep -F 'No file /nonexistent.spef' $(PORT_TEST_DIR).spef.log
+	@echo "test-check-port-slack: the bad inputs failed as they must"

@@ -86,3 +86,18 @@ built     = "$build/views/fdl_unit.lef"
 [[rebuilt]]
 committed = "views/fdl_unit_*.lib"
 built     = "$build/views/fdl_unit_*.lib"
+
+# ---------------------------------------------------------------------------
+# Targets of release 1.1
+# ---------------------------------------------------------------------------
+# Area and power recovered in the frozen outline. Release 1.0 (run 19) has
+# 75,886 placed cells and 91.44 mW for the workload at TT. The setup slack of
+# every port group, at least 30 ps at SS, is the own check make
+# check-port-slack, since sign-off gives no figure for it.
+[[goal]]
+figure = "placed_cells"
+max    = 66000
+
+[[goal]]
+figure = "power_mw"
+max    = 89.0
