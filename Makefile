@@ -31,7 +31,7 @@ RESULTS = $(BUILD)/results/asap7/fdl_unit/base
 PLACED  = $(RESULTS)/3_place.odb
 CHECKS  = $(BUILD)/checks
 
-.PHONY: synth floorplan place cts route final picture layout-picture bumps count-cells hold-classes pin-table ir-picture
+.PHONY: synth floorplan place cts route final picture layout-picture bumps count-cells hold-classes power-units pin-table ir-picture
 .PHONY: ci-flow check-floorplan test-check-floorplan test-flow-checks signoff
 
 # ---------------------------------------------------------------------------
@@ -69,6 +69,16 @@ ir-picture:
 # Cell count of the final database by unit and kind (Design Plan, section 10)
 count-cells:
 	IN_ODB=$(RESULTS)/6_final.odb openroad -no_init -exit scripts/count_cells.tcl
+
+# Workload power of a sign-off run by unit and cell kind, with the units of
+# count-cells
+POWER_RUN ?= build/signoff/fdl_unit
+POWER_ODB ?= $(BUILD)/results/asap7/fdl_unit/eco/6_final.odb
+power-units:
+	mkdir -p $(CHECKS)
+	IN_ODB=$(POWER_ODB) UNIT_MAP=$(CHECKS)/units.tsv openroad -no_init -threads 1 -exit scripts/count_cells.tcl \
+	  > $(CHECKS)/count_cells.log 2>&1 || { tail -5 $(CHECKS)/count_cells.log; exit 1; }
+	$(PYTHON_EXE) scripts/power_units.py $(POWER_RUN)/power/instances.tsv $(CHECKS)/units.tsv
 
 # Hold buffers by the endpoint class they delay, on any database
 HOLD_ODB ?= $(RESULTS)/6_final.odb

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# outline.tcl : die and core from the synthesized area
+# outline.tcl : frozen die and core, with the start utilization
 # ---------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -35,15 +35,12 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------------------
 # Core and die
 # ---------------------------------------------------------------------------
-set site_width  0.054
-set row_height  0.270
-set utilization [expr {$::env(FDL_UTILIZATION) / 100.0}]
-set aspect      $::env(FDL_ASPECT_RATIO)
+# The outline was frozen with the RTL: 53% starting utilization at 1.5:1
+# from the netlist of the freeze. Later netlists keep it, so the start
+# utilization is reported and no longer sets the core.
+set core_width  $::env(FDL_CORE_WIDTH)
+set core_height $::env(FDL_CORE_HEIGHT)
 set margin      $::env(FDL_CORE_MARGIN)
-
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 
@@ -51,6 +48,6 @@ set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
                         [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
-utl::info FLW 900 [format "Outline: cells %.1f um2 with scan flops, macros %.1f um2, core %.3f x %.3f um, start utilization %.2f%%" \
+utl::info FLW 900 [format "Outline: cells %.1f um2 with scan flops, macros %.1f um2, frozen core %.3f x %.3f um, start utilization %.2f%%" \
                      $cell_area $macro_area $core_width $core_height \
                      [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -69,8 +69,14 @@ set aspect      [expr {$core_w / $core_h}]
 set die_aspect  [expr {double([$die dx]) / [$die dy]}]
 puts [format "Start utilization %.2f%%, core %.3f x %.3f um, aspect %.3f (die %.3f)" \
         $utilization $core_w $core_h $aspect $die_aspect]
-if {![near $utilization 53.0 0.5]} {
-  fault [format "start utilization is %.2f%%, the target is 53%%" $utilization]
+# The outline is frozen (Design Plan, section 12), drawn for 53% with the
+# netlist of the RTL freeze. A later netlist must fit it at no more.
+if {![near $core_w 237.924 0.001] || ![near $core_h 158.490 0.001] ||
+    ![near [expr {[$die dx] / $scale}] 240.084 0.001] || ![near [expr {[$die dy] / $scale}] 160.650 0.001]} {
+  fault [format "core %.3f x %.3f um is not the frozen 237.924 x 158.490 um" $core_w $core_h]
+}
+if {$utilization > 53.5} {
+  fault [format "start utilization is %.2f%%, over the frozen outline's 53%%" $utilization]
 }
 if {![near $aspect 1.5 0.01] || ![near $die_aspect 1.5 0.03]} {
   fault [format "aspect is %.3f (die %.3f), the target is 1.5" $aspect $die_aspect]

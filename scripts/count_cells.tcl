@@ -99,3 +99,25 @@ foreach m [lsort [dict keys $named]] {
 }
 puts "synthesis cells feeding no register or macro: $unassigned"
 puts "inverters on QN: $qn_inverters"
+
+# Unit or kind of every cell, for the power split by unit
+if {[info exists ::env(UNIT_MAP)] && $::env(UNIT_MAP) ne ""} {
+  set map [open $::env(UNIT_MAP) w]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ne "CORE"} continue
+    set name [$inst getName]
+    set class [class_of $name]
+    if {[module_of $name] ne ""} {
+      set unit [module_of $name]
+    } elseif {$class ne "synthesis"} {
+      set unit $class
+    } elseif {[dict exists $module $inst]} {
+      set unit [dict get $module $inst]
+    } else {
+      set unit "logic that feeds only ports"
+    }
+    puts $map "$name\t$unit"
+  }
+  close $map
+}
