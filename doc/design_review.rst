@@ -6,8 +6,9 @@ Yellowtail-FDL Design Review
 ==========
 
 The plan was reviewed before design work, and a second set of cases was raised later against the plan and the requirements.
-Each finding below was worked as a concrete case, and the plan was changed where the case held. No requirement was eased.
-The last column names the test or run that covers the finding, and its state.
+The revision with one rounding unit, a pointer queue and a shared interpolator slice was reviewed in the same way (V
+findings). Each finding below was worked as a concrete case, and the plan was changed where the case held. No requirement
+was eased. The last column names the test or run that covers the finding, and its state.
 
 .. list-table::
    :header-rows: 1
@@ -96,3 +97,41 @@ The last column names the test or run that covers the finding, and its state.
      - medium
      - The choice is made among six to eight lanes only.
      - plan section 10; ``make doc-schedule`` (five lanes fail the schedule's checks)
+   * - V1
+     - One active line, and the next timestep's beats in the cycle after its end 1 history beat. A take that waits for an
+       idle ring buffer comes in step 123 of the line before, so the line's end 1 beat leaves 120 cycles after its last
+       beat.
+     - medium
+     - The take waits only for step 104 of the line before (126 minus the first ring-read step, 22), so the first ring
+       read follows the last ring write in step 123. The end 1 wave of a line still in flight closes the old timestep.
+     - extra bench ``fdl_turnaround_tb`` (next timestep at every step from 93 to 131 of the last line, masks 0x01, 0x80,
+       0x81, 0x03 with a discarded beat, 0x30, 0x50 and 0xFF, D = 1 and 2), bit-exact, latency at most 112 cycles.
+       Before the merge with the interpolator (reads from step 26) it failed with the take held to step 123, with a
+       bound of 96 and without the closing bit; pass
+   * - V2
+     - The plan kept release 1.0's wave steps and barred ring reads in any step in which a wave can arrive. With one
+       rounding unit W(0) reaches the ring buffer in step 30 of the next line, so the (1, 0) pair could not be read
+       before step 46, and end 1's pole 8 would read the previous line's input.
+     - medium
+     - The rule is dropped. A read has the macro port first, a held write waits at most two cycles, and ``wave_ready``
+       holds a wave while the write register is full. The reads start in step 22, which leaves the tightest input five
+       steps of margin.
+     - ``make model`` (waves in steps 110 and 116 behind ``wave_ready``, all 255 line masks, 0 stalls) and
+       ``make test-model`` (reads from step 24 against waves sent without the handshake in steps 24 and 25 fail); bench
+       runs, bit-exact; pass
+   * - V3
+     - W(1) issued in steps 110 to 112 is written in 112 to 114, one step before the tables of the plan.
+     - low
+     - W(1) issues from the step after the ring buffer takes W(0), in steps 111 to 113 without contention.
+     - bench runs, bit-exact; ``fdl_turnaround_tb`` holds W(1) back behind ring reads (masks 0x30 and 0x50), and it fails
+       when the ring buffer takes waves without ``wave_ready``; pass
+   * - V4
+     - The planned size counted only the interpolator change and left out about 4,500 cells of the output stage.
+     - low
+     - One combined figure, marked as an estimate until the first routed run.
+     - first synthesis of the revision (plan section 10); routed run not yet made
+   * - V5
+     - The plan gave the 112-cycle limit as the reason for four history places, but the case it named is contention.
+     - low
+     - The four places are those of the interface specification, section 4.
+     - bench run ``test=backpressure``; pass

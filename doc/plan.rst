@@ -66,7 +66,8 @@ reach every register. The broadcast feedthrough takes no reset, so its two-cycle
 
 Clock gates are ICGx1 cells behind the wrapper ``fdl_clock_gate``, with ``scan_en`` on the test enable, so scan shift
 reaches every register. Every gate of the RTL has at least 16 registers behind it. The lanes, the interpolator, the coefficient
-staging, the ring-buffer staging and the broadcast data stages are gated.
+staging, the ring-buffer staging, the output stage's operand, wave and queue registers and the broadcast data stages
+are gated.
 
 4 Units and Pipeline
 ====================
@@ -84,9 +85,9 @@ Unit                    Function                                                
 ``fdl_coef_stage``      coefficient reads, register file of the poles in flight            128 + about 540 flops
 ``fdl_state_store``     state reads and write-backs, new-state register file               4 macros, about 430 flops
 ``fdl_ring_buffer``     wave reads through one capture register, write walker, staging     3 macros, about 650 flops
-``fdl_interp``          three phase interpolators, 24 x 13 bit, round and saturate         slice columns
+``fdl_interp``          one interpolator slice, 24 x 13 bit, shared by phases and groups   slice columns
 ``fdl_lane`` (x6)       24 x 18 multiply, two 48-bit partial sums, shift, round, saturate  slice columns
-``fdl_output``          history and wave rounding, history queue, read responses           4 x 96 flops
+``fdl_output``          one rounding unit, pointer queue, output register, responses       12 x 48 + 4 x 85 flops
 ``fdl_bcast_pipe``      two-stage broadcast feedthrough, no reset                          2 x 257 flops
 ======================  =================================================================  ============================
 
@@ -100,6 +101,102 @@ The work of a line splits into six rows, one per line end and phase, and lane 3e
 A row holds, for each of its 20 poles, the state update of its own phase and the three residue products that feed its own
 current, so 80 operations. The admittance sum (poles 0 to 7) and the propagation sum (poles 8 to 19) are kept apart in the
 two partial sums of the lane, because the history current needs A - P and the incident wave needs P alone.
+
+The interpolator is one slice that forms u(e, g)[r] for one phase in each cycle, so a line's twelve inputs (two ends, two
+delay groups, three phases) take twelve slice cycles. It takes the two ring words of one line end and group from the ring
+buffer's staging registers, selects one phase, and has three register stages: the two 24-bit samples, the 36-bit product
+sum in carry-save form, and the rounded result. The fraction, the line end and the group are captured with the words and
+travel with the data, and the slice counts the phase itself. Each result is written with its end, group and phase into
+the input register file of ``fdl_state_store``, which holds twelve 24-bit entries, and the lane operands are selected from
+there as before. A reset clears the slice's valid bits and its phase counter, and an entry is written only with a valid
+result.
+
+The output stage forms the twelve results of a line, the history currents h and incident waves W of both ends in three
+phases, in one rounding unit at one result a cycle. Steps are counted as in the sequencer, from 3 in the cycle after the
+line is taken. The admittance sums of all six rows reach the output stage in step 51 and the propagation sums in step 99.
+The next line's residues overwrite a lane's admittance partial sum from step 100, and the lane's sum bus shows the
+propagation sum only in step 99, so both sums are copied into the output stage. The registers that hold a line's operands
+are listed below.
+
+=====================================================  ==========  ============  =============================
+Registers                                              Bits        Loaded        Last read
+=====================================================  ==========  ============  =============================
+``admittance_q``, A of six rows                        6 x 48      step 51       step 104
+``propagation_q``, P of six rows                       6 x 48      step 99       step 113, at the latest 115
+``current_q``, i of both ends                          6 x 24      step 51       step 113, at the latest 115
+``line_q``, ``timestep_q``, ``last_q``, ``shift_q``    16          step 51       step 115, at the latest 117
+=====================================================  ==========  ============  =============================
+
+Each group is loaded in one cycle and stands behind its own clock gate, so it needs no hold multiplexer. The next line
+loads the same registers in its steps 51 and 99, which are steps 131 and 179 of the line before at the earliest.
+
+The rounding unit has three stages: the 48-bit addition of A - P, or of P and i x 2^(s+1) with the current shifted in the
+same stage, then the arithmetic shift by s with the half and sticky bits and the range check of the quotient, then rounding
+half to even and saturation, whose result goes straight to its destination. The second stage keeps 24 bits of the
+quotient, its sign and one bit that says whether it fits in 24 bits. The order of the twelve operations is fixed, as given
+below.
+
+==================================  =============================  ============================================
+Issue steps                         Operations                     Result written
+==================================  =============================  ============================================
+99 to 101                           h(0)[a], h(0)[b], h(0)[c]      queue entry of end 0, steps 101 to 103
+102 to 104                          h(1)[a], h(1)[b], h(1)[c]      queue entry of end 1, steps 104 to 106
+105 to 107                          W(0)[a], W(0)[b], W(0)[c]      wave register, steps 107 to 109
+111 to 113, after W(0) is taken     W(1)[a], W(1)[b], W(1)[c]      wave register, steps 113 to 115
+==================================  =============================  ============================================
+
+The operation of step 99 takes P(0)[a] from the sum bus of lane 0, because ``propagation_q`` is loaded at the end of that
+cycle. The history currents go first because they set the line latency (section 7). W(0) is complete in the wave register
+in step 110 and is offered to the ring buffer with ``wave_valid``. The waves of end 1 are issued from the step after the
+ring buffer takes W(0) (``wave_valid`` and ``wave_ready`` high), so one wave register of 72 bits is enough.
+
+History beats and read responses pass through a queue of three entries, read and written by pointer, and the output
+register ``output_beat_q``, which drives ``hist_data``. Together they hold the four beats of the interface specification,
+section 4. A history beat is written into the entry at the write pointer one 24-bit field a cycle, its header with the
+first field, and is queued once its third field is written. A read response is written whole in one cycle. Each field of
+an entry stands behind its own clock gate, and all entries share one write bus. The output register loads the entry at the
+read pointer when it is empty or when its beat is taken. If that entry is receiving its third field in the same cycle, the
+field comes straight from the rounding unit, so a beat can leave in the cycle after its last result. Bits 95 and 93 to 84
+of a beat are always zero and have no register. Each pointer is an entry index (0 to 2) and a lap bit, so the number of
+queued beats follows from the two pointers, and a full queue differs from an empty one without a count that
+``hist_ready`` would load.
+
+The registers listed below are the only registers that ``hist_ready`` reaches. The read pointer is ``read_index_q``
+(two flops) and ``read_lap_q``.
+
+=====================  =====  ===============================================  ============================================
+Register               Flops  Next value, ``hist_ready`` high                  Next value, ``hist_ready`` low
+=====================  =====  ===============================================  ============================================
+``output_beat_q``      85     head of the queue if one is queued, else kept    kept, or head of the queue if empty
+``output_valid_q``     1      high if a beat is queued                         high if held or loaded
+read pointer           3      advanced if a beat is loaded                     advanced if the empty register loads
+=====================  =====  ===============================================  ============================================
+
+``hist_ready`` enters two gates only, the load enable of the output register and read pointer, and the next value of
+``output_valid_q``. Each of them is the last gate of a kept net, and its other inputs are kept nets formed from registers
+(a beat is queued, the output register is empty, the output register is held), so synthesis cannot move the port deeper
+into the queue logic. The output register keeps its value through a multiplexer on the load enable, which is cheaper than
+forming both next values of every bit and selecting between them on ``hist_ready`` (about 400 cells more in a trial
+synthesis). In the first synthesis the port reaches the 89 flops through 204 cells at two to six levels, the two gates,
+their buffers and the output register's select logic, against 1,089 cells and 343 flops in release 1.0. The 89 flops and
+that logic are to be placed in one region beside the ``hist_ready`` pin. The queue advances on ``hist_ready`` and
+``output_valid_q``, without the reset terms of ``hist_valid``. The two differ only while ``rst_n`` is low or in the two
+cycles after it falls, and the internal reset then empties the queue, so no beat that the port could still show is lost or
+repeated.
+
+A line reserves two places when it is taken, and a reservation ends when the beat's third field is written, so a beat in
+assembly is covered by its own reservation. The places in use are the output register if it is full, the queued beats and
+the reservations, all taken from registers. The sequencer takes a line only when they leave room for two more (at most
+two in use), and a read response is written only when one place is free (at most three in use). Configuration acts only
+when no line holds a reservation, and no line is taken while a response waits, so a response never meets a beat in
+assembly and stream order holds.
+
+A reset drops the line in the output stage with its partly written entry and wave, as the interface specification states
+for queued beats (section 6). The operation counter with its running and holding bits, the stage valid bits, the pointers,
+the reservation count and the valid bits of the output and wave registers are reset. The operand registers, the entries
+and the wave data are not. The ring buffer's side of the wave handshake is reset with it: the write walker's timestep
+state, the valid bits of the group in assembly and of the write register, the count of lines in flight and the closing bit
+of section 7. A wave that arrives after a reset therefore never moves a stale group over a cleared word.
 
 5 Issue Schedule
 ================
@@ -117,8 +214,56 @@ written once per line, one read and one write per cycle at most, in the state me
 line are read in order, 29 words, at most one a cycle, into a register file that holds the pole factor of the current pole
 and the residues of the poles in flight.
 
+Events of a line are counted in steps. The line is taken in step 2 and issue cycle c runs in step c + 8, so the state
+update of pole p and phase r runs in step 4p + r + 8 and its operands are selected in the step before. The interpolated
+inputs of group 0 are therefore first read in step 39 + r (pole 8) and last in step 59 + r (pole 13), and those of group 1
+in steps 63 + r (pole 14) to 83 + r (pole 19).
+
+The eight ring reads of a line come in pairs, one pair for each line end and group in the order (0, 0), (1, 0), (0, 1),
+(1, 1). Pairs are four steps apart, so the staging registers hold both words of a pair through its three phases, and the
+slice needs no input queue. The steps of pair k (0 to 3) are given below. A register that is loaded or written in a step
+holds the new value from the next step.
+
+=========================================================  ====================
+Event                                                      Step
+=========================================================  ====================
+ring read of timestep n - D                                22 + 4k
+ring read of timestep n - D - 1                            23 + 4k
+both words held in the staging registers                   26 + 4k to 28 + 4k
+phase r loaded into the slice's sample registers           26 + 4k + r
+u(e, g)[r] written into the input register file            29 + 4k + r
+=========================================================  ====================
+
+Every input is written before its first read. The margins are given below, as the number of steps by which the write
+could be later.
+
+===================  ===============  ==================  ========
+Line end, group      Written (step)   First read (step)   Margin
+===================  ===============  ==================  ========
+(0, 0)               29 + r           39 + r              9
+(1, 0)               33 + r           39 + r              5
+(0, 1)               37 + r           63 + r              25
+(1, 1)               41 + r           63 + r              21
+===================  ===============  ==================  ========
+
+The reads start in step 22, which leaves five steps on (1, 0), the tightest input. An earlier start would also work. It is
+bound only by the take and by the input register file, where the next line must not overwrite an entry before this
+line's last read of it. The next line is taken in step 82 at the earliest, so its first (0, 1) write comes in step 117
+of this line, after the last group 1 read in step 85. Pairs three steps apart would not hold the staging registers long
+enough, because the next pair's w0 would replace the sample w0 one step before phase c is loaded.
+
+Ring reads and wave writes meet only at the macro ports. A read has the port first, and a write waits for the first cycle
+in which its macro is not read, which is at most two cycles, because reads come in pairs (section 6). A wave that opens a
+new word group is taken only when the write register is free (``wave_ready``), so a held write is never overwritten.
+
+In back-to-back lines the next line's first ring read comes in step 102 of the line before, and its first input is written
+in step 109, 24 steps after that line's last input read. The slice is busy from step 26 to step 43 of a line.
+
 The cycle model (``model/schedule.py``) runs this schedule cycle by cycle and checks the dependencies and the memory ports.
-At other lane counts it deals the 480 operations of a line in row order to the lanes. Its results are given below.
+At six lanes it also replays the ring reads, the staging registers and the slice, checks that every select of an
+interpolated input finds the entry written by its own line, and runs the ring write register over all 255 sets of active
+lines with the output stage's wave steps. At other lane counts it deals the 480 operations of a line in row order to the
+lanes. Its results are given below.
 
 .. include:: schedule_result.rst
 
@@ -140,32 +285,70 @@ Instances               Macro               Size (um)     Content               
 
 Every macro's read data goes into a capture register beside the macro. The three ring macros share one capture register
 behind a 3:1 multiplexer, because only one is read at a time. A second register stage then carries the data across the block
-to the lanes and the interpolator. Ring-buffer writes take the cycles in which no ring read is made. The first line of a
-timestep starts only after every ring word of the previous timestep has been written.
+to the lanes and the interpolator. A ring-buffer write takes the first cycle in which its macro is not read. A line's
+reads come in pairs four steps apart (section 5), so a write waits at most two cycles. A wave that opens a new word group
+is taken from the output stage only when the write register is free (``wave_ready``), so a write held back by reads is
+never overwritten. The first ring read of a timestep comes only after every ring word of the previous timestep has been
+written (section 7).
 
 7 Throughput and Latency
 ========================
 
 At six lanes a line takes 80 issue cycles, so eight lines need 640 of the 1,000 cycles of a timestep, and the rest is left
 for the beats and the pipeline. A line's last history current must leave within 112 cycles of its last sample beat when no
-other work contends. The budget is given below.
+other work contends. The steps of that latency are given below, as measured on release 1.0 by the workload run and as
+planned with one rounding unit. A line taken at a window boundary of the line before waits four cycles for its take, and
+the first line of a timestep two, so the table gives the worst case. The first line of a timestep is taken no earlier
+than step 104 of the line before (below). Without contention the line before has finished computing, that is its h(1) is
+written in step 106, so this bound never holds that take back.
 
-================================================================  =========
-Step                                                              Cycles
-================================================================  =========
-last beat to line start (pairing, sample buffer, start decision)  3
-coefficient and state reads ahead of the first operation          4
-20 windows of issue                                               80
-two drain windows (residues of poles 18 and 19)                   8
-lane accumulate and sum out                                       4
-A - P and wave rounding                                           3
-history queue and output register, end 0 then end 1                3
-Total                                                             105
-================================================================  =========
+===============================================================  ===========  ===========
+Step                                                             Release 1.0  One unit
+===============================================================  ===========  ===========
+last beat to line taken (sample buffer, window boundary)         4            4
+take to first issue cycle (coefficient and state reads)          6            6
+20 windows of issue                                              80           80
+two drain windows (residues of poles 18 and 19)                  8            8
+lane accumulate, propagation sums at the output stage            3            3
+end 0 rounded and in the output register                         3            5
+end 1 rounded and in the output register                         1            3
+Total                                                            105          109
+===============================================================  ===========  ===========
 
-The ring reads (eight a line) and the interpolator finish within the first 32 cycles of a line, before the first
-propagation pole's state update in window 8. The sample buffer takes the next line's beats only when the issuing line is
-within 10 cycles of its last issue cycle, so a waiting line never adds an issue period to its own latency.
+The ring reads (eight a line) and the interpolator run in steps 22 to 43 of a line, beside the admittance windows, and
+every input is written before the state update that first reads it (section 5), so they add nothing to the latency. The
+sample buffer takes the next line's beats only when the issuing line is within 10 cycles of its last issue cycle, so a
+waiting line never adds an issue period to its own latency.
+
+The waves of end 0 are ready in step 110 and those of end 1 in step 116 when the ring buffer takes them at once. With
+lines 80 cycles apart these steps fall within the next line's eight ring reads (its steps 22 to 35, steps 102 to 115 of
+the line before), and a read holds back a write to its macro. The ring buffer therefore takes a wave that opens a new word
+group only when its write register is free (section 6). A write waits at most two cycles behind a pair of reads, so W(0)
+is taken by step 112 and the last W(1) operation reads ``current_q`` and ``propagation_q`` in step 115 at the latest,
+before the next line reloads them in step 131. W(1) is then taken by step 120.
+
+Every ring word of a timestep is written before the first ring read of the next one. After the last line of a timestep no
+ring read holds a write back, so its end 1 wave is taken in step 116 and at most six word writes follow, the last in
+step 123. The first line of the next timestep is therefore taken no earlier than step 126 - 22 = 104 of the line before,
+so its first ring read (its own step 22) comes in step 124 or later. The take does not wait for the ring buffer itself,
+which would move a take after a lone line from step 109 to step 123 and its latency to 120 cycles. If the ring reads move
+to an earlier first step, the bound becomes 126 minus that step. In the workload the last line is taken about 566 cycles
+into its timestep, so its writes end near cycle 690, well before the next timestep's beats at 1,000.
+
+The ring buffer closes the words of a timestep when the end 1 wave of its last active line arrives (flagged final), or,
+when that line's beats were discarded, on the first line of the next timestep. That line can now be taken while the line
+before it still has its waves to send. The ring buffer then keeps a closing bit, and the end 1 wave of the line in flight
+closes the timestep, as a wave flagged final would. The take bound allows at most one such line, because the line before
+it sent its waves by step 40 of the line taken last.
+
+The history queue holds four beats, as the interface specification fixes it (section 4). Two lines can hold reservations
+at once, because the next line is taken in step 82 of the line before, while that line's beats are written in steps 101 to
+106. Without any backpressure the workload run of release 1.0 holds four reservations in 2,793 of its 22,375 cycles. With
+three places each line that follows another would wait about 23 cycles, for the first beat of the line before to leave.
+That is contention, which the 112-cycle limit does not cover, and eight lines would still fit a timestep. Under
+backpressure the four places fill, the next line then waits, and the sample stream stops as in release 1.0. A read
+response takes one of the four places only when no line holds a reservation, so it needs no place of its own.
+
 
 8 Floorplan
 ===========
@@ -180,8 +363,10 @@ core is 238.2 x 158.8 um (section 12 gives the frozen figures), against 215 x 14
   channel of ``ring_ram_2``, which widens to 14 um; the 2 x 2 block of ``state_ram_0..3``, whose columns (MY and R0) face
   one shared 10 um channel.
 - Middle band: the distribution registers (about 8 um) under the macros, then the six lane slices side by side across the
-  centre, with the interpolator's three slices to their west under the ring buffers. Each lane's datapath registers stand in
-  bit-ordered columns, bit 0 at the bottom, at a pitch of two rows (0.54 um), so a 48-bit register spans 26 um.
+  centre, with the interpolator slice to their west under the ring buffers. Each lane's datapath registers stand in
+  bit-ordered columns, bit 0 at the bottom, at a pitch of two rows (0.54 um), so a 48-bit register spans 26 um. The
+  interpolator slice has five such columns (the two samples, the two halves of the product sum and the result) at the
+  lanes' column step of 24/13 um, about 9.2 um in all, and its 36-bit product sum spans 19.4 um.
 - South band, about 22 um: ingress and sample buffer behind the sample pins in the west, sequencer and configuration in the
   centre, output stage and history queue behind the history pins in the east.
 - Broadcast: pins in the lower 60 um of the west and east edges, below the macro band. Stage 1 stands in a bit-ordered
@@ -271,19 +456,95 @@ The count is above the estimate for the following reasons.
   about 7,200 estimated.
 - A lane is 4,263 cells against 3,080 planned: the 24 x 18 Booth multiplier in carry-save form, the 48-bit accumulate that
   resolves its carry in one cycle, and two stages of shift, rounding and saturation.
-- The output stage rounds the six history currents and the six waves of a line in parallel, and the interpolator has three
-  phase slices of 24 x 13 bits although it works in 4 of a line's 80 cycles, so together they are 16,213 cells against
-  6,500.
+- Release 1.0's output stage rounds the six history currents and the six waves of a line in parallel, and the
+  interpolator has three phase slices of 24 x 13 bits although it works in 4 of a line's 80 cycles, so together they are
+  16,213 cells against 6,500.
 - Hold repair inserted 4,765 buffers. In run 05 about 2,050 hold buffers ended on scan inputs, and long chains stood in
   front of SRAM inputs, which need 50 ps of hold. The kit's hold cells are barred by the don't-use list.
 - The clock tree has 1,818 cells, 759 of them balance delay cells, and placement and routing repair added 3,448 buffers,
   the port buffers 751 and the tie cells 459.
 
+The interpolator is reduced to one slice in this revision (section 4), within the frozen outline. One phase slice of
+run 06 is about 2,130 routed cells with its registers. The single slice adds a phase select on both samples (about 100
+cells) and about 30 flops for the fraction, the tags and the valid bits, so the interpolator is estimated at about 2,300
+cells and 169 flops, against 6,420 and 441. The ring buffer loses six flops of tag delay, and the input register file of
+the state store keeps its 288 flops with a write enable for each phase. Synthesis, counted by the same method, gives the
+interpolator 2,494 cells and 171 flops against 6,818 cells and 441 flops for release 1.0, and the whole block 63,376 cells
+against 67,456. After placement and its repair the interpolator has 2,340 cells.
+
 Synthesis gave 67,466 cells for the frozen RTL in run 06. The floorplan removed 998 unused cells and global placement 5,308
 of synthesis's buffers, so the flow's own cells (11,257) are 18% of the 61,150 synthesized cells that remain.
 
+The output stage of section 4 replaces the three rounding units and the shifting queue of release 1.0. Its planned size is
+given below beside run 06. The figures are estimates from the register count and from a synthesis of release 1.0's output
+stage alone, which gave 8,272 cells with 1,467 flops before the inverters on QN and the repair buffers, of which about 2,160
+cells fall to each phase. A register is counted as one flop and one inverter, and a register that is not gated adds its
+hold multiplexer.
+
+====================================================================  ==========  ==========
+Part                                                                  Flops       Cells
+====================================================================  ==========  ==========
+admittance, propagation, current and line registers (gated)           736         1,480
+rounding unit, operand selection, stage registers, operation counter  90          1,900
+wave register (gated)                                                 85          170
+queue entries                                                         255         1,020
+output register, pointers, reservation count                          95          590
+control of the queue, clock gates, sequencer handshake                10          150
+total, one rounding unit                                              1,271       5,310
+routed in run 06, three rounding units                                1,467       9,793
+====================================================================  ==========  ==========
+
+The routed count of a unit leaves out the flow's buffers (above), so the two totals compare directly. The saving is about
+4,500 cells and 200 flops, most of it in the two rounding units that go and in the hold multiplexers of the gated
+registers.
+
+The first synthesis of the revision confirms the saving. Counted by the walk above on the synthesized database, with flops
+before the scan swap, the output stage has the cells and flops given below.
+
+=====================================  ==========  ==========
+Synthesis                              Flops       Cells
+=====================================  ==========  ==========
+release 1.0, three rounding units      1,467       10,654
+revision, one rounding unit            1,260       6,149
+=====================================  ==========  ==========
+
+Synthesized cells include buffers that placement later removes, so the routed output stage is estimated at about 5,700
+cells (9,793 x 6,149 / 10,654). With the interpolator of this revision the planned size is about 63,800 routed cells and
+9,000 flops (72,407 - 6,420 + 2,300 - 4,483 cells). These figures are estimates until the first routed run of the
+revision.
+
+The other units that stand above their estimate were asked the same question, whether they work at a higher rate or
+width than the schedule needs. Their placed counts in run 21 and the answers are given below. The savings come from a
+synthesis of each unit alone with the flow's libraries, and none of these changes is made in this revision.
+
+- Lanes (25,571 cells, 2,997 flops). The Booth multiplier, its carry-save tree and the accumulate stage work in every
+  cycle, because the 480 products of a line fill all six lanes for 80 issue cycles. The state-update path does not. A
+  lane updates a state in one cycle of four, and in any cycle at most one lane of each line end does so, so the u x 2^s
+  shifter, the state sum register and the shift, rounding and saturation stages are idle three cycles in four. Sharing
+  them between the three lanes of an end, with u shifted once in the state store, would remove about 4,000 cells and
+  800 flops, but it redraws the lane slices and puts a 48-bit path across three of them. A Han-Carlson carry tree in
+  the accumulate would remove about 1,000 cells more at the cost of one prefix level in the only loop.
+- Ring buffer, coefficient and state staging (12,707 cells, 2,514 flops). The flops match the estimate, and the excess
+  is in the selects: reads at a variable offset with strides of 72, 18 and 24 bits are built as general shifters rather
+  than multiplexers of three to nine inputs. Written as case selects, the same function needs about 1,450 fewer cells.
+  The ring buffer's write register copies the assembly register so that a finished word can wait for a cycle free of
+  reads, and it could go if the write were made in the cycle the group completes.
+- Sequencer (2,642 cells, 198 flops). The two line contexts are needed, since the next line is taken during the last
+  windows of the one before. Every memory address, with its delay and fraction lookups, is formed for both contexts in
+  every cycle, although each event belongs to one context at a time. With the owning context chosen first, the unit
+  needs about 25% fewer cells with the same register outputs (proved by Yosys on the unit alone). The estimate of 150
+  flops left out the registered address of every macro port.
+
+The inverters on QN are removed where a register can hold its value inverted with no new logic. A flop whose D comes
+from an inverter with no other load, and whose QN feeds one inverter and nothing else, is given the inverter's input on D
+and drives that inverter's loads from QN, and both inverters go (``flow/qn_pairs.tcl``, ahead of the floorplan). The flop
+is renamed with ``_n`` ahead of its bit index, so that the equivalence checks pair it with its register as an inverted
+one, and sliced registers are left out because the slice placement finds them by name. On the revision's netlist the step
+flips 304 flops and removes 608 inverters. Mapping all flops inverted and synthesizing again made the netlist 2.7%
+larger and is not used.
+
 ``LANES`` may be 6 to 8: five lanes need 96 issue cycles a line, which leaves 16 cycles for the pipeline against the
-112-cycle limit, while section 7 needs 25. Among six to eight, the lane count whose placed cell count after placement
+112-cycle limit, while section 7 needs 29. Among six to eight, the lane count whose placed cell count after placement
 repair is nearest 48,000 is chosen, which is six (65,995 placed cells in run 02): every further lane adds about 4,300
 routed cells to a count that is already above 48,000.
 
@@ -320,3 +581,6 @@ die area               38,569.5 um2
 core area              37,708.6 um2
 starting utilization   53.04%
 =====================  =========================
+
+Later netlists keep this outline. The floorplan takes the core from the configuration rather than from the synthesized
+area, and the revision's netlist starts at 50.62% of it.
