@@ -246,8 +246,8 @@ lane k (k = 0 to 5)     ``x_q``, ``coef_q``, ``u_q``, ``mul1_sum_q``,           
                         ``mul1_carry_q``, ``mul1_u_q``, ``product_sum_q``,          x = 48.042 + 24k
                         ``product_carry_q``, ``acc0_q``, ``acc1_q``,
                         ``state_sum_q``, ``quotient_q``, ``result_q``
-interpolator phase p    ``w0_q``, ``w1_q``, ``sum_q``, ``carry_q``, ``result_q``    5 at 1.846 um from           142
-(p = 0 to 2)                                                                        x = 20.350 + 9.231p
+interpolator            ``w0_q``, ``w1_q``, ``sum_q``, ``carry_q``, ``result_q``    5 at 1.846 um from           142
+                                                                                    x = 38.811
 broadcast stage 1       ``stage1_data_q``, ``stage1_valid_q``                       2 from x = 2.08 eastward     257
 broadcast stage 2       ``stage2_data_q``, ``stage2_valid_q``                       2 from x = 236.304 westward  257
 ======================  ==========================================================  ===========================  ======

@@ -104,20 +104,49 @@ response that leaves the configuration unit without waiting for queue room fails
 is lost), and an output stage that drops the saturation after rounding fails ``+test=extremes`` (``0x800000`` seen for
 ``0x7FFFFF``). Both faults were planted in a scratch copy of the RTL only.
 
+A second bench, ``tests/fdl_turnaround_tb.sv``, drives the same ports with the same model and stimulus packages. It is an
+extra bench of the sign-off configuration, so it runs in the mutant and coverage checks but not in the bench check. It
+offers the first beat of each timestep a set number of cycles after the last sample beat before it, so that the next
+timestep meets every step of the last line's output and ring write-back. Every line has delays of one or two timesteps,
+so it reads the ring words that the timestep before has just written. ``hist_ready`` stays high. Its cases are listed
+below.
+
+==============================  ==================================================================================
+Case                            Stimulus
+==============================  ==================================================================================
+line 0 alone                    mask 0x01, next timestep offered 92 to 130 cycles after the last beat, so six zero
+                                groups follow the last wave
+line 7 alone, lines 0 and 7     masks 0x80 and 0x81, 96 to 124 cycles
+missing last line               mask 0x03 with the odd beat of line 1 left out, so line 0 is not flagged last and
+                                the next timestep closes the ring words
+held wave                       masks 0x30 and 0x50, the second line taken at steps 82 to 100 of line 4, so that
+                                the end 1 wave of line 4 waits for the write register behind ring reads; then the
+                                same after 127 timesteps without a line, so that a lost zero group would leave the
+                                words of 128 timesteps before for lines 0 and 1 to read
+all eight lines                 mask 0xFF, 96 to 124 cycles
+==============================  ==================================================================================
+
+Every history beat is checked bit for bit against the model. A line whose last beat is accepted after every earlier
+history beat has left meets no contention, and its end 1 beat must leave within 112 cycles of that beat. The bench was
+run on four scratch copies of the RTL, each of which fails it: the first line of a timestep held to step 123 of the line
+before (114 cycles), the same line taken from step 96 (history beat 2 wrong), a ring buffer without the closing bit
+(history beat 148 wrong), and a ring buffer that takes every wave at once (history beat 354 wrong).
+
 3 Results
 =========
 
 3.1 Figures
 -----------
 
-The figures below come from ``signoff run signoff/fdl_unit.toml --only design,bench,mutants`` (signoff 1.6d) on the RTL of
-commit ``c9aebd7`` and the testbench of this revision. All ten runs give ``BENCH PASS``.
+The figures below come from ``signoff run signoff/fdl_unit.toml --only lock,design,bench`` (signoff 1.6d) on the RTL with
+the single interpolator slice and the one-unit output stage, and the testbench of this revision. All ten runs give
+``BENCH PASS``.
 
 =============================  ==========  ==========  ==========================================
 Figure                         Limit       Measured    Source
 =============================  ==========  ==========  ==========================================
 ``lines_per_timestep``         8           8           ``+test=workload``, timesteps 1 to 20
-``line_latency_cycles``        112         105         ``+test=workload``, largest over 168 lines
+``line_latency_cycles``        112         109         ``+test=workload``, largest over 168 lines
 RTL simulation time, all runs  40 s        1.3 s       Verilator, one thread
 =============================  ==========  ==========  ==========================================
 
@@ -126,17 +155,17 @@ The runs simulate between 1,500 cycles (``+test=bcast_reset``) and 22,375 cycles
 3.2 Coverage
 ------------
 
-``signoff run signoff/fdl_unit.toml --only design,bench,coverage`` over all ten runs gives the results below, with no
+``signoff run signoff/fdl_unit.toml --only mutants,coverage`` over all ten runs gives the results below, with no
 exclusion.
 
 ==========  ============  ==========  =====================================
 Measure     Covered       Percent     Not covered
 ==========  ============  ==========  =====================================
-lines       806 of 807    99.9        ``rtl/fdl_sequencer.v:93``
-branches    327 of 328    99.7        ``rtl/fdl_sequencer.v:93`` (case)
+lines       837 of 838    99.9        ``rtl/fdl_sequencer.v:98``
+branches    360 of 362    99.4        ``rtl/fdl_sequencer.v:98`` (case), ``rtl/fdl_output.v:265`` (else)
 ==========  ============  ==========  =====================================
 
-Line 93 is the item for pole 0 of the function ``factor_word``, which no input can reach. The sequencer calls the function
+Line 98 is the item for pole 0 of the function ``factor_word``, which no input can reach. The sequencer calls the function
 for a factor word only at steps 7 and later, so for poles 1 to 19, and reads word 0 of a line at the take itself.
 
 3.3 Mutants
@@ -148,14 +177,15 @@ The mutant check of the same run draws 30 mutants over all modules and 20 in con
 Draw       Bar     Caught    Survived    Percent   Proved     Set
                                                    equal      aside
 =========  ======  ========  ==========  ========  =========  =======
-all        26      27        3           90        2          2
-control    14      19        1           95        0          0
+all        26      26        4           86.7      4          1
+control    14      18        2           90        0          0
 =========  ======  ========  ==========  ========  =========  =======
 
-Mutants 4 and 21 (an add inside ``mod3_add`` of the coefficient stage) were proved to change no output. Mutants 16 and 29
-were set aside by the rule for RAM pins and redrawn. ``+test=bcast_reset`` is the run that caught 40 of the 46 caught
-mutants. The four survivors are explained in section 5. The same draw and verdicts were given by the testbench before
-the two additions of section 2.
+Four mutants of the all draw were proved to change no output, and mutant 16 was set aside by the rule for RAM pins and
+redrawn. The six survivors are explained in section 5. Three of them, all in the input register file and the operand
+registers of ``fdl_state_store``, are caught by the state store bench of section 4.1. The else branch of
+``rtl/fdl_output.v:265`` is a wave held while the ring buffer's write register is full, which the ten runs never
+cause; the turnaround bench reaches it, but coverage counts the design's own bench.
 
 4 Four-State Reset Check
 ========================
@@ -213,11 +243,31 @@ warnings only from cycle 3 for this reason.
 The check has not yet run on a netlist. The kit provides Verilog models of the RVT cells only, so a netlist of LVT and
 SLVT cells needs renamed copies of them under ``build/``.
 
+4.1 State Store Bench
+---------------------
+
+``tests/state_store_tb.v`` is a short Icarus bench of ``fdl_state_store`` alone. The sequencer writes the twelve entries
+of the input register file in a fixed order and reads each entry only after its own line has written it, so a write that
+reaches a wrong entry of the last pair is always overwritten in time and cannot be seen at the ports. The bench writes
+the entries last to first, offers a result without ``input_valid`` for every entry, and then selects both groups through
+the lane operand path. It also checks that an operand register holds through a residue select and selects the samples
+for an admittance pole. ``make state-store`` runs it, and ``make test-state-store`` runs it on each fault below, applied to
+a copy of the RTL under ``build/``, and requires a failure.
+
+==================================  ==============================================================  =====================
+Fault (``tests/cases/``)            Change                                                          Failure
+==================================  ==============================================================  =====================
+``state_store_stray_write.sed``     entry 9 written by every phase a result, with or without valid  u(1, 1)[a] overwritten
+``state_store_any_pair.sed``        entry 10 written by the phase b result of every end and group   u(1, 1)[b] overwritten
+``state_store_operand_hold.sed``    ``op_u_q`` of end 0, phase c loaded outside state updates       operand changed by a
+                                                                                                    residue select
+==================================  ==============================================================  =====================
+
 5 Known Misses
 ==============
 
-Four mutants of the draw survive. Each was read against the RTL, and none can be shown at the ports by any input
-sequence, for the reasons given below.
+Six mutants of the draw survive. Each was read against the RTL, and none can be shown at the ports by any input
+sequence, for the reasons given below. Mutants 24, 95 and 105 are caught by the state store bench (section 4.1).
 
 =====  =======  ==============================================================  ======================================================
 No.    Draw     Change                                                          Reason it is not seen
@@ -229,7 +279,7 @@ No.    Draw     Change                                                          
                                                                                 with stale flags left by a reset or by power-up.
                                                                                 Every propagation sum then starts with a product
                                                                                 flagged first, which ignores the old ``acc1_q``.
-12     all      ``rtl/fdl_clock_gate.v:11``, clock inverted at the gate of      The next-line registers load at the falling edge of
+13     all      ``rtl/fdl_clock_gate.v:11``, clock inverted at the gate of      The next-line registers load at the falling edge of
                 ``u_sample_buffer.u_next_gate``                                 the cycle in which a line is admitted instead of the
                                                                                 rising edge after it, with the same data. Admission
                                                                                 needs ``next_valid`` low and every reader of these
@@ -240,15 +290,22 @@ No.    Draw     Change                                                          
                                                                                 six ``sum_valid`` bits, and lane 5 shares the
                                                                                 operation flags of lane 2 (phase c), so the extra
                                                                                 pulses are masked in every cycle.
-94     control  ``rtl/fdl_state_store.v:183``, load condition of ``op_u_q``     ``op_u_q`` of end 0, phase c is then loaded in every
+24     all      ``rtl/fdl_state_store.v:162``, ``input_valid`` and the pair     Entry 9 (u(1, 1)[a]) then also takes every phase a
+                match stuck at 1 for entry 9                                    result and any held result of phase a. The pair
+                                                                                (1, 1) is written last in every line, in steps 41
+                                                                                to 43, and first read in step 63, and the next line
+                                                                                writes phase a again only from its own step 29, so
+                                                                                every read finds the line's own value.
+95     control  ``rtl/fdl_state_store.v:198``, load condition of ``op_u_q``     ``op_u_q`` of end 0, phase c is then loaded in every
                 inverted for end 0, phase c                                     cycle except its own state update, so the lane gets
                                                                                 the value loaded one cycle earlier. That cycle is
                                                                                 the phase b state update of the same pole, which
                                                                                 selects the same input. The sample is fixed from the
-                                                                                take of the line. A probe simulation shows the
-                                                                                interpolated waves written when the line's step
-                                                                                counter reads 33 to 39 and first selected at 41,
-                                                                                so both loads see the same value.
+                                                                                take of the line, and the interpolated inputs are
+                                                                                written in steps 29 to 43 and first selected in
+                                                                                step 39 + r, never between the two loads.
+105    control  ``rtl/fdl_state_store.v:162``, pair match stuck at 1 for        As for mutant 24, the extra writes of phase b come
+                entry 10                                                        before the pair (1, 1) writes its own value.
 =====  =======  ==============================================================  ======================================================
 
 Mutant 18 shows that lanes 2 and 5 carry identical operation-flag pipelines, so the flags of one are checked only

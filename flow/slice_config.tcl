@@ -11,12 +11,10 @@ set slice_lane_registers {
   product_carry_q acc0_q acc1_q state_sum_q quotient_q result_q
 }
 
-set slice_interp_paths {}
-foreach phase {0 1 2} {
-  lappend slice_interp_paths [lmap register {w0_q w1_q sum_q carry_q result_q} {
-    string cat "u_interp.g_phase\[$phase\]." $register
-  }]
-}
+# The interpolator is one slice, shared by the phases and delay groups
+set slice_interp_paths [list [lmap register {w0_q w1_q sum_q carry_q result_q} {
+  string cat u_interp. $register
+}]]
 
 # Broadcast stages, each with its valid flop
 set slice_broadcast_west {u_bcast_pipe.stage1_data_q u_bcast_pipe.stage1_valid_q}

@@ -108,7 +108,7 @@ test-check-slices:
 	  SLICE_ODB=$(SLICE_TEST_DIR)/faults.odb CHECK_DIR=$(SLICE_TEST_DIR) > $(SLICE_TEST_DIR)/check.log 2>&1
 	grep -F 'FAIL g_lane[1].u_lane.acc1_q[3] is at y' $(SLICE_TEST_DIR)/check.log
 	grep -F 'FAIL g_lane[4].u_lane.coef_q stands at x' $(SLICE_TEST_DIR)/check.log
-	grep -F 'FAIL u_interp.g_phase[2].result_q[0] is PLACED, not fixed' $(SLICE_TEST_DIR)/check.log
+	grep -F 'FAIL u_interp.result_q[0] is PLACED, not fixed' $(SLICE_TEST_DIR)/check.log
 	@echo "test-check-slices: the bad input failed as it must"
 
 # ---------------------------------------------------------------------------

@@ -12,7 +12,7 @@
 ci:
 	$(MAKE) --no-print-directory -j3 --output-sync=target ci-function ci-checks ci-flow
 
-ci-checks: model test-model xcheck test-xcheck
+ci-checks: model test-model xcheck test-xcheck state-store test-state-store
 
 ci-function:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function

@@ -51,3 +51,37 @@ test-xcheck: xcheck-build
 	! $(XCHECK_RUN) $$(cat tests/cases/xcheck_unknown_scan_en.args) > $(XCHECK_DIR)/unknown_scan_en.log
 	grep -q 'XCHECK FAIL unknown clock enable at xcheck_tb.dut' $(XCHECK_DIR)/unknown_scan_en.log
 	@echo "test-xcheck: all three bad inputs failed as they must"
+
+# ---------------------------------------------------------------------------
+# State store bench
+# ---------------------------------------------------------------------------
+# The input register file and the operand holds, driven in orders that the
+# sequencer never makes, so a stray write cannot hide behind the schedule
+STATE_STORE_DIR    ?= build/verify/state_store
+STATE_STORE_MODELS  = rtl/fdl_regfile_128x64.v models/fakeregfile_128x64.v
+STATE_STORE_FAULTS  = $(sort $(wildcard tests/cases/state_store_*.sed))
+
+.PHONY: state-store test-state-store
+
+state-store:
+	mkdir -p $(STATE_STORE_DIR)
+	iverilog -g2012 -o $(STATE_STORE_DIR)/bench.vvp -s state_store_tb tests/state_store_tb.v \
+	  rtl/fdl_state_store.v $(STATE_STORE_MODELS)
+	timeout 60 vvp -n $(STATE_STORE_DIR)/bench.vvp > $(STATE_STORE_DIR)/bench.log
+	cat $(STATE_STORE_DIR)/bench.log
+	grep -qx 'STATE STORE PASS' $(STATE_STORE_DIR)/bench.log
+
+# Each fault in tests/cases must change the RTL and fail the bench
+test-state-store:
+	mkdir -p $(STATE_STORE_DIR)
+	test -n "$(STATE_STORE_FAULTS)"
+	for fault in $(STATE_STORE_FAULTS); do \
+	  name=$$(basename $$fault .sed); \
+	  sed -f $$fault rtl/fdl_state_store.v > $(STATE_STORE_DIR)/$$name.v; \
+	  ! cmp -s rtl/fdl_state_store.v $(STATE_STORE_DIR)/$$name.v || exit 1; \
+	  iverilog -g2012 -o $(STATE_STORE_DIR)/$$name.vvp -s state_store_tb tests/state_store_tb.v \
+	    $(STATE_STORE_DIR)/$$name.v $(STATE_STORE_MODELS) || exit 1; \
+	  timeout 60 vvp -n $(STATE_STORE_DIR)/$$name.vvp > $(STATE_STORE_DIR)/$$name.log; \
+	  grep -q 'STATE STORE FAIL' $(STATE_STORE_DIR)/$$name.log || exit 1; \
+	done
+	@echo "test-state-store: every fault failed the bench as it must"

@@ -32,6 +32,17 @@ TAKE_LEAD = 6         # line taken to its first issue cycle
 RESIDUE_SLOTS = 3
 FACTOR_SLOTS = 2
 
+# Steps of a line: taken in step 2, issue cycle c in step c + 8
+STEP_TAKEN = 2
+RING_START = 22       # first ring read of a line
+PAIR_SPACING = 4      # steps from one pair of ring reads to the next
+PAIRS = [(0, 0), (1, 0), (0, 1), (1, 1)]    # (line end, group) in read order
+STAGING_LEAD = 3      # ring read to its word in a staging register
+SLICE_DEPTH = 3       # sample, product and result registers
+WAVE_STEPS = (110, 116)                      # one rounding unit, behind wave_ready
+RING_GROUPS = 6
+RING_MACROS = 3
+
 
 def word_of(coefficient):
     return coefficient // COEFS_PER_WORD
@@ -455,13 +466,226 @@ def line_figures(ops, starts, ready, report, lanes):
 
 
 # ---------------------------------------------------------------------------
+# Ring reads, interpolator slice and ring writes
+# ---------------------------------------------------------------------------
+def step_cycle(take, step):
+    return take + step - STEP_TAKEN
+
+
+def ring_group(slot):
+    return slot // 3
+
+
+def ring_macro(slot):
+    return ring_group(slot) % RING_MACROS
+
+
+def ring_reads(lines, takes, start, spacing):
+    """Each line's eight reads, far end of (end, group), w0 then w1."""
+    reads = []
+    for seq, take in enumerate(takes):
+        line = lines[seq][0]
+        for pair, (end, group) in enumerate(PAIRS):
+            cycle = step_cycle(take, start + spacing * pair)
+            macro = ring_macro(2 * line + 1 - end)
+            reads.append((cycle, seq, pair, "w0", macro))
+            reads.append((cycle + 1, seq, pair, "w1", macro))
+    return reads
+
+
+def slice_events(reads):
+    """Replay the staging registers and the slice. Returns the slice loads
+    that found a wrong word, the loads per cycle and the input writes."""
+    loads = defaultdict(list)
+    staged = defaultdict(dict)
+    for cycle, seq, pair, word, macro in reads:
+        staged[word][cycle + STAGING_LEAD] = (seq, pair)
+        if word == "w1":
+            for phase in range(3):
+                loads[cycle + STAGING_LEAD + phase].append((seq, pair, phase))
+    wrong = []
+    writes = []
+    for cycle in sorted(loads):
+        for seq, pair, phase in loads[cycle]:
+            for word in ("w0", "w1"):
+                held = [when for when in staged[word] if when <= cycle]
+                if not held or staged[word][max(held)] != (seq, pair):
+                    wrong.append((seq, pair, phase, word, cycle))
+            end, group = PAIRS[pair]
+            writes.append((cycle + SLICE_DEPTH, seq, (end, group, phase)))
+    return wrong, loads, writes
+
+
+def check_interpolated_inputs(ops, writes, report):
+    """Every lane select of u(e, g)[r] must find the entry written by its
+    own line, so it is written in time and kept until its last read."""
+    by_entry = defaultdict(list)
+    for cycle, seq, entry in writes:
+        by_entry[entry].append((cycle, seq))
+    for entry in by_entry:
+        by_entry[entry].sort()
+    least = None
+    least_at = None
+    stale = None
+    for op in ops:
+        if op.kind != "state" or op.pole < ADMITTANCE_POLES:
+            continue
+        group = 0 if op.pole < 14 else 1
+        entry = (op.end, group, op.phase)
+        select = op.cycle - 1
+        found = [(cycle, seq) for cycle, seq in by_entry[entry] if cycle < select]
+        if not found or found[-1][1] != op.seq:
+            if stale is None:
+                stale = (op, found[-1] if found else None)
+            continue
+        own = [cycle for cycle, seq in by_entry[entry] if seq == op.seq]
+        margin = select - 1 - own[0]
+        if least is None or margin < least:
+            least = margin
+            least_at = op
+    report.check("interpolated input written before its reads",
+                 stale is None,
+                 "least margin %s steps, at %r" % (least, least_at)
+                 if stale is None else
+                 "%r selected the write %r" % stale)
+    return least
+
+
+def ring_walker(lines, takes, reads, wave_steps, handshake):
+    """Ring write walker of one timestep: waves in slot order, one assembly
+    group, one write register written in the first cycle in which no read
+    uses its macro. Returns overwrites, stalls, the longest write wait and
+    the step of the last line in which the last word is written."""
+    read_macros = defaultdict(set)
+    for cycle, seq, pair, word, macro in reads:
+        read_macros[cycle].add(macro)
+    waves = []
+    for seq, take in enumerate(takes):
+        line = lines[seq][0]
+        for end in range(2):
+            waves.append([step_cycle(take, wave_steps[end]), 2 * line + end,
+                          seq == len(takes) - 1 and end == 1])
+    cycle = waves[0][0]
+    assembly = None
+    committed = set()
+    write = None
+    finishing = False
+    overwrites = 0
+    stalls = 0
+    longest = 0
+    while True:
+        write_now = write is not None and \
+            ring_macro(3 * write[0]) not in read_macros[cycle]
+        if write_now:
+            longest = max(longest, cycle - write[1])
+        free = write is None or write_now
+        if write_now:
+            write = None
+        wave = waves[0] if waves and waves[0][0] <= cycle else None
+        if wave is not None:
+            group = ring_group(wave[1])
+            if assembly is not None and group != assembly:
+                if not free and handshake:
+                    stalls += 1
+                    for later in waves:
+                        later[0] = max(later[0], cycle + 1)
+                    cycle += 1
+                    continue
+                if not free:
+                    overwrites += 1
+                committed.add(assembly)
+                write = (assembly, cycle + 1)
+            assembly = group
+            finishing |= wave[2]
+            waves.pop(0)
+            # The second wave leaves the output stage in order behind the first
+            if waves and handshake:
+                waves[0][0] = max(waves[0][0], cycle + wave_steps[1] - wave_steps[0])
+        elif free:
+            zero = [group for group in range(RING_GROUPS)
+                    if group not in committed and
+                    ((assembly is not None and group < assembly) or
+                     (finishing and group != assembly))]
+            if zero:
+                committed.add(min(zero))
+                write = (min(zero), cycle + 1)
+            elif finishing and assembly is not None:
+                committed.add(assembly)
+                write = (assembly, cycle + 1)
+                assembly = None
+        if finishing and len(committed) == RING_GROUPS and assembly is None \
+                and write is None:
+            break
+        cycle += 1
+    return overwrites, stalls, longest, cycle - takes[-1] + STEP_TAKEN
+
+
+def check_ring(lines, ops, takes, report, options):
+    reads = ring_reads(lines, takes, options.ring_start, options.pair_spacing)
+    per_cycle = defaultdict(int)
+    for cycle, *_ in reads:
+        per_cycle[cycle] += 1
+    report.check("ring reads per cycle", max(per_cycle.values()) <= 1,
+                 "most %d, first pair in step %d, pairs %d steps apart" % (
+                     max(per_cycle.values()), options.ring_start,
+                     options.pair_spacing))
+    wrong, loads, writes = slice_events(reads)
+    report.check("staging registers hold each pair", not wrong,
+                 "" if not wrong else
+                 "seq %d pair %d phase %d finds another %s in %d" % wrong[0])
+    busiest = max(len(items) for items in loads.values())
+    report.check("one slice load per cycle", busiest <= 1,
+                 "most %d" % busiest)
+    check_interpolated_inputs(ops, writes, report)
+
+
+def sweep_masks(report, options):
+    """Every set of active lines, one timestep of lines waiting back to back
+    or arriving options.gap apart, through the slice and the write walker."""
+    worst = None
+    overwrites = 0
+    stalls = 0
+    longest = 0
+    latest = (0, 0)
+    for mask in range(1, 256):
+        active = [line for line in range(8) if mask >> line & 1]
+        lines = [(line, seq * options.gap) for seq, line in enumerate(active)]
+        ops, starts, takes = six_lane_schedule(lines, options.residue_lag)
+        sub = Report()
+        check_ring(lines, ops, takes, sub, options)
+        if sub.failures and worst is None:
+            worst = (mask, sub.failures[0])
+        reads = ring_reads(lines, takes, options.ring_start,
+                           options.pair_spacing)
+        seen = ring_walker(lines, takes, reads, options.wave_steps,
+                           options.wave_ready)
+        overwrites += seen[0]
+        stalls += seen[1]
+        longest = max(longest, seen[2])
+        latest = max(latest, (seen[3], mask))
+    report.check("slice and inputs over all 255 line masks", worst is None,
+                 "" if worst is None else "mask 0x%02x: %s" % worst)
+    report.check("write register free at every group move",
+                 overwrites == 0,
+                 "waves in steps %d and %d, %s" % (
+                     options.wave_steps[0], options.wave_steps[1],
+                     "%d overwrites" % overwrites if not options.wave_ready
+                     else "held by wave_ready"))
+    report.figure("wave_ready stalls over all masks",
+                  stalls if options.wave_ready else "no handshake")
+    report.figure("longest ring write wait (cycles)", longest)
+    report.figure("last ring write, step of the last line",
+                  "%d, mask 0x%02x" % latest)
+
+
+# ---------------------------------------------------------------------------
 # Runs
 # ---------------------------------------------------------------------------
 def make_stream(count, gap):
     return [(seq % 8, seq * gap) for seq in range(count)]
 
 
-def run(lanes, count, gap, lag, quiet=False):
+def run(lanes, count, gap, lag, options, quiet=False):
     report = Report()
     lines = make_stream(count, gap)
     if lanes == 6:
@@ -473,6 +697,8 @@ def run(lanes, count, gap, lag, quiet=False):
     check_dependencies(ops, report)
     if lanes == 6:
         check_six_lane_coefficients(ops, starts, report)
+        check_ring(lines, ops, takes, report, options)
+        sweep_masks(report, options)
     else:
         check_dealt_coefficients(ops, starts, report)
     check_state_ports(ops, report, lanes == 6)
@@ -519,7 +745,7 @@ def run_cases(folder):
         failed = False
         for lanes in options.lanes:
             report = run(lanes, options.lines, options.gap,
-                         options.residue_lag, quiet=True)
+                         options.residue_lag, options, quiet=True)
             failed |= lanes == 6 and bool(report.failures)
         seen = "fail" if failed else "pass"
         print("%-36s expected %s, seen %s" % (name, expect, seen))
@@ -540,6 +766,17 @@ def parse(argv):
                         help="cycles between line arrivals (0: all waiting)")
     parser.add_argument("--residue-lag", type=int, default=2,
                         help="windows from state updates to residue products")
+    parser.add_argument("--ring-start", type=int, default=RING_START,
+                        help="step of a line's first ring read")
+    parser.add_argument("--pair-spacing", type=int, default=PAIR_SPACING,
+                        help="steps between pairs of ring reads")
+    parser.add_argument("--wave-steps", type=int, nargs=2,
+                        default=list(WAVE_STEPS), metavar=("END0", "END1"),
+                        help="steps of a line in which its two waves reach "
+                             "the ring buffer")
+    parser.add_argument("--wave-ready", action=argparse.BooleanOptionalAction,
+                        default=True,
+                        help="waves wait while the write register is full")
     parser.add_argument("--cases", metavar="FOLDER",
                         help="run the schedule_*.args cases in FOLDER")
     return parser.parse_args(argv)
@@ -551,7 +788,8 @@ def main():
         return run_cases(options.cases)
     status = 0
     for lanes in options.lanes:
-        report = run(lanes, options.lines, options.gap, options.residue_lag)
+        report = run(lanes, options.lines, options.gap, options.residue_lag,
+                     options)
         if lanes == 6 and report.failures:
             status = 1
     return status

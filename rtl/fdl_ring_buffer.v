@@ -21,14 +21,14 @@ module fdl_ring_buffer (
   output [71:0]  interp_w0,
   output [71:0]  interp_w1,
   output [11:0]  interp_frac,
-  output         input_end,
-  output         input_group,
+  output         interp_end,
+  output         interp_group,
 
   input          line_start,
   input          ring_flush,
-  output         ring_idle,
 
   input          wave_valid,
+  output         wave_ready,
   input  [3:0]   wave_slot,
   input  [6:0]   wave_ts,
   input          wave_final,
@@ -65,12 +65,13 @@ module fdl_ring_buffer (
   // ---------------------------------------------------------------------------
   // Waves arrive in slot order. A word group is complete once a wave of a
   // later group arrives or the timestep is finished (its last active line
-  // done, or a line of a new timestep waiting). Groups without data are
-  // written as zero. Reads have the macro first, and the schedule keeps them
-  // off the two cycles in which a line's waves arrive, so the write register
-  // is always free when the assembly register must move into it.
+  // done, or the first line of a new timestep waiting or taken). Groups
+  // without data are written as zero. Reads have the macro first, so a write
+  // can wait behind them, and a wave that opens a new group is taken only
+  // when the write register is free.
   reg         active_q;
   reg         finishing_q;
+  reg         flush_q;
   reg [6:0]   ts_q;
   reg [5:0]   committed_q;
   reg [1:0]   in_flight_q;
@@ -90,9 +91,14 @@ module fdl_ring_buffer (
   wire       write_now     = write_valid_q & ~write_blocked & ~clearing;
   wire       write_free    = ~write_valid_q | write_now;
 
-  wire wave_start = wave_valid & (~active_q | ~assembly_valid_q);
-  wire wave_join  = wave_valid & active_q & assembly_valid_q & (wave_group == assembly_group_q);
-  wire wave_move  = wave_valid & active_q & assembly_valid_q & (wave_group != assembly_group_q);
+  wire wave_opens = active_q & assembly_valid_q & (wave_group != assembly_group_q);
+  wire wave_take  = wave_valid & wave_ready;
+  wire wave_start = wave_take & (~active_q | ~assembly_valid_q);
+  wire wave_join  = wave_take & active_q & assembly_valid_q & (wave_group == assembly_group_q);
+  wire wave_move  = wave_take & wave_opens;
+  wire end_one_wave = wave_take & wave_slot[0];
+
+  assign wave_ready = ~wave_opens | write_free;
 
   // Zero groups ready to write
   reg [5:0] eligible;
@@ -123,10 +129,16 @@ module fdl_ring_buffer (
   wire all_committed   = (committed_q == 6'b111111);
   wire flush_start     = ring_flush & active_q & (in_flight_q == 2'd0);
 
+  // The first line of a new timestep can be taken while the last line of the
+  // old one still has its waves to send. The end 1 wave of that line then
+  // closes the old timestep, as a wave flagged final does.
+  wire closing = end_one_wave & (wave_final | flush_q | (ring_flush & (in_flight_q == 2'd1)));
+
   always @(posedge clk) begin
     if (rst) begin
       active_q         <= 1'b0;
       finishing_q      <= 1'b0;
+      flush_q          <= 1'b0;
       ts_q             <= 7'd0;
       committed_q      <= 6'd0;
       in_flight_q      <= 2'd0;
@@ -136,7 +148,13 @@ module fdl_ring_buffer (
       write_zero_q     <= 1'b0;
       write_group_q    <= 3'd0;
     end else begin
-      in_flight_q <= in_flight_q + {1'b0, line_start} - {1'b0, wave_valid & wave_slot[0]};
+      in_flight_q <= in_flight_q + {1'b0, line_start} - {1'b0, end_one_wave};
+
+      if (end_one_wave) begin
+        flush_q <= 1'b0;
+      end else if (ring_flush & line_start & (in_flight_q == 2'd1)) begin
+        flush_q <= 1'b1;
+      end
 
       if (write_now) begin
         write_valid_q <= 1'b0;
@@ -171,13 +189,11 @@ module fdl_ring_buffer (
       if (active_q & finishing_q & all_committed & ~assembly_valid_q & ~write_valid_q) begin
         active_q    <= 1'b0;
         finishing_q <= 1'b0;
-      end else if ((wave_valid & wave_final) | flush_start) begin
+      end else if (closing | flush_start) begin
         finishing_q <= 1'b1;
       end
     end
   end
-
-  assign ring_idle = ~active_q & ~write_valid_q & (in_flight_q == 2'd0);
 
   // Assembly register, one gate per slot position
   genvar position;
@@ -271,6 +287,9 @@ module fdl_ring_buffer (
   // Reads to the interpolator
   // ---------------------------------------------------------------------------
   // One capture register beside the macros, then w0 and w1 across the block.
+  // A pair's second read brings its fraction and tags into the staging
+  // registers with w1, and the pair holds there until the next pair's w0
+  // arrives four cycles later.
   reg        read_d1_q;
   reg        read_d2_q;
   reg        read_d3_q;
@@ -280,13 +299,8 @@ module fdl_ring_buffer (
   reg        second_d2_q;
   reg [11:0] frac_d1_q;
   reg [11:0] frac_d2_q;
-  reg [11:0] frac_d3_q;
   reg [1:0]  tag_d1_q;
   reg [1:0]  tag_d2_q;
-  reg [1:0]  tag_d3_q;
-  reg [1:0]  tag_d4_q;
-  reg [1:0]  tag_d5_q;
-  reg [1:0]  tag_d6_q;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -307,18 +321,15 @@ module fdl_ring_buffer (
     second_d2_q   <= second_d1_q;
     frac_d1_q     <= ring_read_frac;
     frac_d2_q     <= frac_d1_q;
-    frac_d3_q     <= frac_d2_q;
     tag_d1_q      <= {ring_read_group, ring_read_end};
     tag_d2_q      <= tag_d1_q;
-    tag_d3_q      <= tag_d2_q;
-    tag_d4_q      <= tag_d3_q;
-    tag_d5_q      <= tag_d4_q;
-    tag_d6_q      <= tag_d5_q;
   end
 
   reg [71:0] capture_q;
   reg [71:0] w0_q;
   reg [71:0] w1_q;
+  reg [11:0] frac_q;
+  reg [1:0]  tag_q;
   wire       capture_gclk;
   wire       w0_gclk;
   wire       w1_gclk;
@@ -354,16 +365,16 @@ module fdl_ring_buffer (
   );
 
   always @(posedge w1_gclk) begin
-    w1_q <= capture_q;
+    w1_q   <= capture_q;
+    frac_q <= frac_d2_q;
+    tag_q  <= tag_d2_q;
   end
 
   assign interp_valid = read_d3_q;
   assign interp_w0    = w0_q;
   assign interp_w1    = w1_q;
-  assign interp_frac  = frac_d3_q;
-
-  // Interpolator latency is three cycles
-  assign input_end   = tag_d6_q[0];
-  assign input_group = tag_d6_q[1];
+  assign interp_frac  = frac_q;
+  assign interp_end   = tag_q[0];
+  assign interp_group = tag_q[1];
 
 endmodule

@@ -21,7 +21,6 @@ module fdl_sequencer (
 
   input         line_room,
   input         output_idle,
-  input         ring_idle,
   output        ring_flush,
   output        clearing,
   output [7:0]  clear_address,
@@ -80,7 +79,13 @@ module fdl_sequencer (
   localparam [6:0] STEP_LAST      = 7'd95;
   localparam [6:0] STEP_DONE      = 7'd52;
   localparam [6:0] STEP_NEAR_END  = 7'd77;
-  localparam [6:0] STEP_RING      = 7'd26;
+  localparam [6:0] STEP_RING      = 7'd22;
+  localparam [6:0] STEP_AGE_LIMIT = 7'd127;
+
+  // The last ring write of a timestep comes by step 123 of its last line,
+  // so the next timestep's first line is taken no earlier than the step
+  // that puts its first ring read after it.
+  localparam [6:0] STEP_TIMESTEP  = 7'd126 - STEP_RING;
 
   // ---------------------------------------------------------------------------
   // Coefficient word tables
@@ -243,13 +248,28 @@ module fdl_sequencer (
                     | (next_ts != previous_ts_q)
                     | (next_id <= previous_line_q);
 
+  // Steps of the newest line, counted on after its context ends
+  reg [6:0] newest_age_q;
+
+  wire timestep_open = (newest_age_q >= STEP_TIMESTEP);
+
   assign next_take = next_valid
                    & ~clearing
                    & take_window
                    & line_room
-                   & (~new_timestep | ring_idle);
+                   & (~new_timestep | timestep_open);
 
   assign ring_flush = next_valid & new_timestep & previous_valid_q;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      newest_age_q <= STEP_AGE_LIMIT;
+    end else if (next_take) begin
+      newest_age_q <= STEP_TAKEN;
+    end else if (newest_age_q != STEP_AGE_LIMIT) begin
+      newest_age_q <= newest_age_q + 7'd1;
+    end
+  end
 
   wire       take_slot = ~newest_q;
   wire [1:0] taken_slot = {next_take & take_slot, next_take & ~take_slot};
@@ -436,21 +456,23 @@ module fdl_sequencer (
       end
 
       // Eight ring reads: far end of (end, group) in the order
-      // (0, 0), (1, 0), (0, 1), (1, 1), timestep n-D then n-D-1
+      // (0, 0), (1, 0), (0, 1), (1, 1), timestep n-D then n-D-1. Pairs
+      // start four steps apart, because the interpolator takes three cycles
+      // from each pair's staging registers.
       offset = step - STEP_RING;
-      if (live & (step >= STEP_RING) & (step <= STEP_RING + 7'd7)) begin
-        slot       = {line, ~offset[1]};
+      if (live & (step >= STEP_RING) & (step <= STEP_RING + 7'd13) & ~offset[1]) begin
+        slot       = {line, ~offset[2]};
         group      = slot_group(slot);
-        delay      = offset[2] ? line_delay1[7*line +: 7] : line_delay0[7*line +: 7];
+        delay      = offset[3] ? line_delay1[7*line +: 7] : line_delay0[7*line +: 7];
         history_ts = ts_q[index] - delay - {6'd0, offset[0]};
         ring_read_d          = 1'b1;
         ring_read_macro_d    = (group >= 3'd3) ? group[1:0] - 2'd3 : group[1:0];
         ring_read_address_d  = {(group >= 3'd3), history_ts};
         ring_read_position_d = slot_position(slot);
         ring_read_second_d   = offset[0];
-        ring_read_end_d      = offset[1];
-        ring_read_group_d    = offset[2];
-        ring_read_frac_d     = offset[2] ? line_frac1[12*line +: 12] : line_frac0[12*line +: 12];
+        ring_read_end_d      = offset[2];
+        ring_read_group_d    = offset[3];
+        ring_read_frac_d     = offset[3] ? line_frac1[12*line +: 12] : line_frac0[12*line +: 12];
       end
 
       // Sample buffer slot free once the line's beats have been used

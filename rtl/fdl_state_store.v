@@ -29,7 +29,8 @@ module fdl_state_store (
   input          input_valid,
   input          input_end,
   input          input_group,
-  input  [71:0]  input_data,
+  input  [1:0]   input_phase,
+  input  [23:0]  input_data,
 
   input  [5:0]   state_valid,
   input  [143:0] state_data,
@@ -149,13 +150,27 @@ module fdl_state_store (
   // ---------------------------------------------------------------------------
   // Interpolated inputs u(e, g)
   // ---------------------------------------------------------------------------
-  reg [71:0] input_q [0:3];
+  // Entry 3(2g + e) + r holds phase r of group g and line end e
+  wire [23:0] input_entry [0:11];
 
-  always @(posedge clk) begin
-    if (input_valid) begin
-      input_q[{input_group, input_end}] <= input_data;
+  genvar input_index;
+  generate
+    for (input_index = 0; input_index < 12; input_index = input_index + 1) begin : g_input
+      localparam [1:0] PAIR  = input_index / 3;
+      localparam [1:0] PHASE = input_index % 3;
+
+      wire       here = input_valid & ({input_group, input_end} == PAIR) & (input_phase == PHASE);
+      reg [23:0] input_q;
+
+      always @(posedge clk) begin
+        if (here) begin
+          input_q <= input_data;
+        end
+      end
+
+      assign input_entry[input_index] = input_q;
     end
-  end
+  endgenerate
 
   // ---------------------------------------------------------------------------
   // Lane operands
@@ -170,8 +185,8 @@ module fdl_state_store (
         wire [1:0]  column    = select_column[2*phase +: 2];
         wire [3:0]  entry     = {3'd0, select_state_slot} * 4'd6 + 4'd3 * end_index + {2'd0, column};
         wire [23:0] sample    = end_index ? voltage1[24*phase +: 24] : voltage0[24*phase +: 24];
-        wire [23:0] group0    = input_q[end_index][24*phase +: 24];
-        wire [23:0] group1    = input_q[2+end_index][24*phase +: 24];
+        wire [23:0] group0    = input_entry[3*end_index+phase];
+        wire [23:0] group1    = input_entry[6+3*end_index+phase];
         reg  [23:0] op_x_q;
         reg  [23:0] op_u_q;
 

@@ -207,7 +207,6 @@ module fdl_unit #(
   // ---------------------------------------------------------------------------
   wire        line_room;
   wire        output_idle;
-  wire        ring_idle;
   wire        ring_flush;
   wire [7:0]  clear_address;
   wire        coef_read;
@@ -266,7 +265,6 @@ module fdl_unit #(
     .line_frac1          (line_frac1),
     .line_room           (line_room),
     .output_idle         (output_idle),
-    .ring_idle           (ring_idle),
     .ring_flush          (ring_flush),
     .clearing            (clearing),
     .clear_address       (clear_address),
@@ -321,16 +319,20 @@ module fdl_unit #(
   wire [71:0]  interp_w0;
   wire [71:0]  interp_w1;
   wire [11:0]  interp_frac;
+  wire         interp_end;
+  wire         interp_group;
   wire         input_valid;
   wire         input_end;
   wire         input_group;
-  wire [71:0]  input_data;
+  wire [1:0]   input_phase;
+  wire [23:0]  input_data;
   wire [5:0]   state_valid;
   wire [143:0] state_data;
   wire [5:0]   sum_valid;
   wire [5:0]   sum_sel;
   wire [287:0] sum_data;
   wire         wave_valid;
+  wire         wave_ready;
   wire [3:0]   wave_slot;
   wire [6:0]   wave_ts;
   wire         wave_final;
@@ -383,6 +385,7 @@ module fdl_unit #(
     .input_valid         (input_valid),
     .input_end           (input_end),
     .input_group         (input_group),
+    .input_phase         (input_phase),
     .input_data          (input_data),
     .state_valid         (state_valid),
     .state_data          (state_data),
@@ -408,12 +411,12 @@ module fdl_unit #(
     .interp_w0          (interp_w0),
     .interp_w1          (interp_w1),
     .interp_frac        (interp_frac),
-    .input_end          (input_end),
-    .input_group        (input_group),
+    .interp_end         (interp_end),
+    .interp_group       (interp_group),
     .line_start         (next_take),
     .ring_flush         (ring_flush),
-    .ring_idle          (ring_idle),
     .wave_valid         (wave_valid),
+    .wave_ready         (wave_ready),
     .wave_slot          (wave_slot),
     .wave_ts            (wave_ts),
     .wave_final         (wave_final),
@@ -428,7 +431,12 @@ module fdl_unit #(
     .in_w0     (interp_w0),
     .in_w1     (interp_w1),
     .in_frac   (interp_frac),
+    .in_end    (interp_end),
+    .in_group  (interp_group),
     .out_valid (input_valid),
+    .out_end   (input_end),
+    .out_group (input_group),
+    .out_phase (input_phase),
     .out_u     (input_data)
   );
 
@@ -481,6 +489,7 @@ module fdl_unit #(
   fdl_output u_output (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .sum_valid   (sum_valid),
     .sum_sel     (sum_sel),
     .sum_data    (sum_data),
@@ -497,10 +506,11 @@ module fdl_unit #(
     .rsp_ready   (rsp_ready),
     .hist_valid  (output_valid),
     .hist_data   (hist_data),
-    .hist_take   (hist_ready & hist_valid),
+    .hist_ready  (hist_ready),
     .line_room   (line_room),
     .output_idle (output_idle),
     .wave_valid  (wave_valid),
+    .wave_ready  (wave_ready),
     .wave_slot   (wave_slot),
     .wave_ts     (wave_ts),
     .wave_final  (wave_final),

@@ -75,6 +75,17 @@ names  = ["smp_data[156]", "smp_data[157]"]
 reason = "sample header bits 157:156 are named by no field and ignored (interface specification, section 3.1)"
 
 # ---------------------------------------------------------------------------
+# Benches
+# ---------------------------------------------------------------------------
+# The next timestep arriving at every step of the last line's output and
+# ring write-back: line latency without contention, ring words read after
+# they are written, and the close of a timestep whose last line is missing
+[[extra_bench]]
+top      = "fdl_turnaround_tb"
+files    = ["tb/fdl_model.sv", "tb/fdl_stimulus.sv", "tests/fdl_turnaround_tb.sv"]
+plusargs = ["+test=turnaround"]
+
+# ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
 # The committed LEF abstract and timing models must equal those that make

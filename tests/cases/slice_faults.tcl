@@ -3,8 +3,8 @@
 # ---------------------------------------------------------------------------
 
 # Three faults: bits 3 and 4 of lane 1's acc1_q trade places, lane 4's
-# coef_q moves one column east, and bit 0 of the interpolator's phase 2
-# result_q is no longer fixed
+# coef_q moves one column east, and bit 0 of the interpolator's result_q
+# is no longer fixed
 read_db $::env(IN_ODB)
 set block [ord::get_db_block]
 
@@ -43,6 +43,6 @@ dict for {bit inst} [register_bits {g_lane\[4\]\.u_lane\.coef_q}] {
   move $inst [expr {$x + $step}] $y
 }
 
-[dict get [register_bits {u_interp\.g_phase\[2\]\.result_q}] 0] setPlacementStatus PLACED
+[dict get [register_bits {u_interp\.result_q}] 0] setPlacementStatus PLACED
 
 write_db $::env(OUT_ODB)

@@ -1,0 +1,324 @@
+// ---------------------------------------------------------------------------
+// fdl_turnaround_tb.sv : timestep turnaround bench of fdl_unit
+// ---------------------------------------------------------------------------
+module fdl_turnaround_tb;
+  import fdl_model_pkg::*;
+  import fdl_stimulus_pkg::*;
+
+  // =========================================================================
+  // Clock and ports
+  // =========================================================================
+  real period_ns;
+
+  logic         clk;
+  logic         rst_n;
+  logic         smp_valid;
+  logic         smp_ready;
+  logic [159:0] smp_data;
+  logic         hist_valid;
+  logic         hist_ready;
+  logic [95:0]  hist_data;
+  logic         bcast_in_valid;
+  logic [255:0] bcast_in_data;
+  logic         bcast_out_valid;
+  logic [255:0] bcast_out_data;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  fdl_unit dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .smp_valid       (smp_valid),
+    .smp_ready       (smp_ready),
+    .smp_data        (smp_data),
+    .hist_valid      (hist_valid),
+    .hist_ready      (hist_ready),
+    .hist_data       (hist_data),
+    .bcast_in_valid  (bcast_in_valid),
+    .bcast_in_data   (bcast_in_data),
+    .bcast_out_valid (bcast_out_valid),
+    .bcast_out_data  (bcast_out_data),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // =========================================================================
+  // Bench state
+  // =========================================================================
+  // The first beat of a timestep is offered a set number of cycles after the
+  // last sample beat of the timestep before was accepted, so that the next
+  // timestep arrives at every step of the previous line's output and ring
+  // write-back. A line whose last beat is accepted after every earlier
+  // history beat has left meets no contention, and its end 1 beat must leave
+  // within 112 cycles.
+  localparam int LATENCY_LIMIT = 112;
+
+  typedef struct {
+    bit [95:0] data;
+    int        accept_cycle;
+    bit        free;
+  } expect_t;
+
+  fdl_model    model;
+  fdl_stimulus stimulus;
+  expect_t     expect_q [$];
+
+  int    cycle;
+  int    cycle_limit;
+  int    last_progress;
+  bit    failed;
+  string fail_reason;
+  bit    rst_level;
+  int    last_sample_cycle;
+  int    count_history;
+  int    count_free;
+  int    worst_free_latency;
+
+  function automatic void fail(string reason);
+    if (!failed)
+      fail_reason = $sformatf("%s (cycle %0d)", reason, cycle);
+    failed = 1'b1;
+  endfunction
+
+  // =========================================================================
+  // One clock cycle
+  // =========================================================================
+  function automatic void drive_inputs();
+    rst_n = rst_level;
+    if (stimulus.offer_q.size() > 0 && stimulus.offer_q[0].release_cycle <= cycle) begin
+      smp_valid = 1'b1;
+      smp_data  = stimulus.offer_q[0].beat;
+    end else begin
+      smp_valid = 1'b0;
+      smp_data  = stimulus.rand_beat();
+    end
+    hist_ready     = 1'b1;
+    bcast_in_valid = 1'b0;
+    bcast_in_data  = '0;
+    scan_en        = 1'b0;
+    scan_in        = '0;
+  endfunction
+
+  function automatic void check_outputs();
+    expect_t    head;
+    bit [159:0] beat;
+    int         latency;
+
+    // history stream
+    if (hist_valid === 1'b1 && cycle > 2) begin
+      if (expect_q.size() == 0) begin
+        fail($sformatf("unexpected history beat %h", hist_data));
+        return;
+      end
+      head = expect_q.pop_front();
+      if (hist_data !== head.data)
+        fail($sformatf("history beat %0d: expected %h, seen %h", count_history, head.data, hist_data));
+      count_history++;
+      last_progress = cycle;
+      if (head.data[95:94] == 2'd0 && head.data[72] && head.free) begin
+        latency = cycle - head.accept_cycle;
+        count_free++;
+        if (latency > worst_free_latency)
+          worst_free_latency = latency;
+        if (latency > LATENCY_LIMIT)
+          fail($sformatf("line %0d left %0d cycles after its last beat, limit %0d", head.data[75:73], latency, LATENCY_LIMIT));
+      end
+    end
+
+    // sample stream
+    if (smp_valid && smp_ready === 1'b1) begin
+      beat = stimulus.offer_q[0].beat;
+      head.free = (expect_q.size() == 0);
+      model.accept(beat);
+      if (model.error != "")
+        fail($sformatf("model: %s", model.error));
+      while (model.out_q.size() > 0) begin
+        head.data         = model.out_q.pop_front();
+        head.accept_cycle = cycle;
+        expect_q.push_back(head);
+      end
+      void'(stimulus.offer_q.pop_front());
+      if (beat[159:158] == KIND_SAMPLE)
+        last_sample_cycle = cycle;
+      last_progress = cycle;
+    end
+
+    // watchdog
+    if (cycle >= cycle_limit)
+      fail($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
+    if (cycle - last_progress > 3000)
+      fail("watchdog: no beat moved for 3000 cycles");
+  endfunction
+
+  // =========================================================================
+  // Test program steps
+  // =========================================================================
+  event cycle_event;
+
+  task automatic run_cycles(int count);
+    repeat (count)
+      @(cycle_event);
+  endtask
+
+  task automatic drain();
+    while (stimulus.offer_q.size() > 0 || expect_q.size() > 0)
+      @(cycle_event);
+    run_cycles(20);
+  endtask
+
+  // Beats of the given tags, the first offered a number of cycles after the
+  // last sample beat before it
+  task automatic beats(int tags [$], int delay);
+    while (stimulus.offer_q.size() > 0)
+      @(cycle_event);
+    foreach (tags[k])
+      stimulus.offer_sample(tags[k], 16, 13, -1, (k == 0) ? last_sample_cycle + delay : 0);
+  endtask
+
+  task automatic sweep(int tags [$], int first_delay, int last_delay, int stride);
+    for (int delay = first_delay; delay <= last_delay; delay += stride)
+      beats(tags, delay);
+  endtask
+
+  // Two lines of one timestep, the second line's beats offered so that it
+  // is taken at each window boundary of the first
+  task automatic follow(int first_tags [$], int second_tags [$]);
+    for (int delay = 76; delay <= 96; delay++) begin
+      beats(first_tags, 150);
+      beats(second_tags, delay);
+    end
+  endtask
+
+  // =========================================================================
+  // Main
+  // =========================================================================
+  initial begin
+    model              = new();
+    stimulus           = new(7);
+    failed             = 1'b0;
+    fail_reason        = "";
+    cycle              = 0;
+    cycle_limit        = 60000;
+    last_progress      = 0;
+    rst_level          = 1'b0;
+    last_sample_cycle  = 0;
+    count_history      = 0;
+    count_free         = 0;
+    worst_free_latency = 0;
+    rst_n              = 1'b0;
+    smp_valid          = 1'b0;
+    smp_data           = '0;
+    hist_ready         = 1'b1;
+    bcast_in_valid     = 1'b0;
+    bcast_in_data      = '0;
+    scan_en            = 1'b0;
+    scan_in            = '0;
+
+    @(posedge clk);
+    cycle = 1;
+    -> cycle_event;
+    forever begin
+      #(period_ns * 0.2);
+      drive_inputs();
+      #(period_ns * 0.6);
+      check_outputs();
+      if (failed) begin
+        $display("BENCH FAIL %s", fail_reason);
+        $finish;
+      end
+      @(posedge clk);
+      cycle++;
+      -> cycle_event;
+    end
+  end
+
+  initial begin
+    @(cycle_event);
+
+    // power-up reset and memory clear
+    run_cycles(8);
+    rst_level = 1'b1;
+    run_cycles(260);
+
+    // Delays of one and two timesteps, so that every line reads the words
+    // that the timestep before has just written
+    for (int line = 0; line < 8; line++) begin
+      stimulus.offer_coefficients(line, STYLE_SANE, 16);
+      stimulus.offer_line_register(line, 16, 1, stimulus.rand_range(0, 4095), stimulus.rand_range(1, 2), stimulus.rand_range(0, 4095));
+    end
+
+    // line 0 alone: six zero groups after its last wave
+    stimulus.offer_write(ADDR_ACTIVE, 144'h01);
+    beats('{0, 1}, 0);
+    sweep('{0, 1}, 92, 130, 1);
+
+    // line 7 alone, and lines 0 and 7
+    stimulus.offer_write(ADDR_ACTIVE, 144'h80);
+    beats('{14, 15}, 200);
+    sweep('{14, 15}, 96, 124, 2);
+    stimulus.offer_write(ADDR_ACTIVE, 144'h81);
+    beats('{0, 1, 14, 15}, 200);
+    sweep('{0, 1, 14, 15}, 96, 124, 4);
+
+    // Line 1 sends only its even beat, which is discarded, so line 0 is not
+    // flagged last and the next timestep closes the ring words
+    stimulus.offer_write(ADDR_ACTIVE, 144'h03);
+    beats('{0, 1, 2}, 200);
+    sweep('{0, 1, 2}, 96, 124, 2);
+
+    // Line 4 opens the timestep, so its zero groups 0 and 1 wait behind the
+    // ring reads of line 5 or 6, and its end 1 wave opens group 3 while they
+    // do
+    stimulus.offer_write(ADDR_ACTIVE, 144'h30);
+    follow('{8, 9}, '{10, 11});
+    stimulus.offer_write(ADDR_ACTIVE, 144'h50);
+    follow('{8, 9}, '{12, 13});
+
+    // The same 128 timesteps after lines 0 and 1 wrote the same words, so
+    // that a zero group lost behind the reads would leave their old waves
+    // for lines 0 and 1 to read in the next timestep. The first lone odd
+    // beat is discarded within the timestep before, and each later one
+    // starts an empty timestep.
+    for (int delay = 80; delay <= 86; delay++) begin
+      stimulus.offer_write(ADDR_ACTIVE, 144'h33);
+      beats('{0, 1, 2, 3, 8, 9, 10, 11}, 150);
+      stimulus.offer_write(ADDR_ACTIVE, 144'h30);
+      for (int k = 0; k < 128; k++)
+        stimulus.offer_sample(15);
+      beats('{8, 9}, 0);
+      beats('{10, 11}, delay);
+      stimulus.offer_write(ADDR_ACTIVE, 144'h33);
+      beats('{0, 1, 2, 3, 8, 9, 10, 11}, 150);
+    end
+
+    // all eight lines
+    stimulus.offer_write(ADDR_ACTIVE, 144'hFF);
+    beats('{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15}, 200);
+    sweep('{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15}, 96, 124, 7);
+    drain();
+
+    if (count_free == 0)
+      fail("no line was measured without contention");
+    if (!failed) begin
+      $display("SUMMARY turnaround: %0d cycles, %0d timesteps, %0d lines, %0d history beats checked",
+               cycle, model.timesteps_started, model.lines_processed, count_history);
+      $display("SUMMARY turnaround: %0d end 1 beats without contention, worst latency %0d cycles",
+               count_free, worst_free_latency);
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
