@@ -53,7 +53,7 @@ export FDL_ASPECT_RATIO      = 1.5
 export FDL_CORE_MARGIN       = 1.08
 export FDL_CORE_WIDTH        = 237.924
 export FDL_CORE_HEIGHT       = 158.490
-export PRE_FLOORPLAN_TCL     = flow/outline.tcl
+export PRE_FLOORPLAN_TCL     = flow/floorplan_pre.tcl
 export FOOTPRINT_TCL         = flow/pins.tcl
 export POST_FLOORPLAN_TCL    = flow/scan_swap.tcl
 
