@@ -13,16 +13,14 @@ export FLOW_HOME
 export TMPDIR = /tmp
 
 # The platform assigns DONT_USE_CELLS itself, so the list is given on the
-# command line. It is the platform's list (*x1p* and *xp* cells, scan flops,
-# clock gates) with the HB hold delay cells freed, which took the tree step's
-# hold buffers from 5,548 to 3,381. DFFHQx4 is barred because it has no scan
-# twin. AO221x1, AO221x2, AO32x1 and OA211x2 are barred because their short,
-# adjacent input pins make most of the router's M2 end-of-line markers. The
-# flow's stages run one at a time, also under make -j.
-DONT_USE_XP = *xp33_ASAP7* *xp5_ASAP7* *xp25_ASAP7* *xp2_ASAP7* *xp75_ASAP7* \
-              AOI31xp67_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* OAI31xp67_ASAP7*
-DONT_USE    = *x1p*_ASAP7* $(DONT_USE_XP) SDF* ICG* DFFHQx4_ASAP7* \
-              AO221x1_ASAP7* AO221x2_ASAP7* AO32x1_ASAP7* OA211x2_ASAP7*
+# command line. DFFHQx4 is barred because it has no scan twin. AO221x1,
+# AO221x2, AO32x1 and OA211x2 are barred because their short, adjacent input
+# pins make most of the router's M2 end-of-line markers (run 22). The HB
+# delay cells stay barred here, since port buffering and repair would take
+# them, and the tree step frees them for its hold repair alone. The flow's
+# stages run one at a time, also under make -j.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* \
+           AO221x1_ASAP7* AO221x2_ASAP7* AO32x1_ASAP7* OA211x2_ASAP7*
 
 ORFS    = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
           DESIGN_CONFIG=flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) \

@@ -510,7 +510,16 @@ report_clock_latency -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-repair_timing_helper
+repair_timing_helper -setup
+
+# The kit's HB delay cells are freed for hold repair alone: one HB4xp67
+# replaces a chain of BUFx2 (5,548 to 3,381 hold buffers, run 22), while
+# port buffering and repair elsewhere would take them as plain buffers.
+set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_cells
+repair_timing_helper -hold
+set_dont_use $hold_cells
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
