@@ -60,6 +60,8 @@ Run    Commit    Stage reached                               WNS      TNS      H
 22     98b98b3   hold buffers by class, HB cells and four    +0.8     n/a      n/a     0         4,005   n/a     21,173
                  families barred: tree step and routing
                  window (markers of the window)
+23     0876e6e   release 1.1 revision to global route, HB    +1.6     0        n/a     0         n/a     64,146  20,212
+                 cells free in every step (scratch)
 =====  ========  ==========================================  =======  =======  ======  ========  ======  ======  =========
 
 Records:
@@ -89,3 +91,5 @@ Records:
   block.
 - ``22_cell_set_window.rst``: hold buffers by endpoint class, the HB delay cells freed and four cell families barred,
   judged at the tree step and on the routing window.
+- ``23_revision_global_route.rst``: the revised RTL of release 1.1 with the frozen outline and the QN pair step, judged
+  at global route; port buffers taken from the HB cells.
