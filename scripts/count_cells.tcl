@@ -105,10 +105,13 @@ if {[info exists ::env(UNIT_MAP)] && $::env(UNIT_MAP) ne ""} {
   set map [open $::env(UNIT_MAP) w]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] && [$master getType] ne "CORE"} continue
     set name [$inst getName]
     set class [class_of $name]
-    if {[module_of $name] ne ""} {
+    if {[$master isBlock]} {
+      set unit "SRAM macros"
+    } elseif {[$master getType] ne "CORE"} {
+      set unit "taps, end caps and fill"
+    } elseif {[module_of $name] ne ""} {
       set unit [module_of $name]
     } elseif {$class ne "synthesis"} {
       set unit $class

@@ -22,7 +22,7 @@ def read_units(path):
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 2 or not fields[0] or not fields[1]:
                 fail(f"{path}:{number}: not 'instance<TAB>unit'")
-            units[fields[0]] = fields[1]
+            units[fields[0].replace("\\", "")] = fields[1]
     if not units:
         fail(f"{path} lists no instance")
     return units
