@@ -48,10 +48,32 @@ if {$estimate} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 } else {
-  set annotation [with_output_to_variable report_parasitic_annotation]
-  if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> missing]} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found ([0-9]+) unannotated drivers} $annotation]} {
     puts "FAIL no parasitic annotation summary"
     exit 1
+  }
+
+  # Outputs that drive nothing (unread macro outputs and ports) have no
+  # parasitics and are left out
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      puts "FAIL unannotated driver $name is neither a pin nor a port"
+      exit 1
+    }
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      puts "unannotated driver with loads: $name"
+      incr missing
+    }
   }
 }
 
