@@ -23,6 +23,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set master [$inst getMaster]
+
+  # Fill and decap of a routed database would hide the cell regions
+  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match DECAP* [$master getName]]} {
+    continue
+  }
   if {[$master isBlock]} {
     set class macro
   } elseif {[$inst isFixed] && [string match SDFH* [$master getName]]} {

@@ -51,12 +51,15 @@ Run    Commit    Stage reached                               WNS      TNS      H
                  on run 15 (scratch), and the ECO clock
                  step on run 15's database, partial
                  sign-off
-19     80ba0d4   one uninterrupted ``make signoff`` of       +4.1     0        +5.5    0         0       75,886  n/a
+19     80ba0d4   one uninterrupted ``make signoff`` of       +4.1     0        +5.5    0         0       75,886  21,160
                  80ba0d4 from a clean clone; release 1.0
                  (``34b308a``) signed off on its database
 20     9410088   first detailed-route pass on a window,      n/a      n/a      n/a     0         4,052   n/a     n/a
                  M2 markers by cell family, one cell-set
                  variant (markers of the window)
+21     11dbda5   clean ``make signoff`` of release 1.0's     +4.1     0        +5.5    0         0       75,886  21,160
+                 flow, resumed after detailed route:
+                 SIGNOFF PASS, figures equal to run 19's
 22     98b98b3   hold buffers by class, HB cells and four    +0.8     n/a      n/a     0         4,005   n/a     21,173
                  families barred: tree step and routing
                  window (markers of the window)
@@ -89,6 +92,8 @@ Records:
   plan.
 - ``20_m2_window_study.rst``: where the first detailed-route pass's M2 end-of-line markers come from, on a window of the
   block.
+- ``21_release_rebuild.rst``: release 1.0 rebuilt from a clean clone, its worst paths by port group, hold buffers by
+  class and power by unit.
 - ``22_cell_set_window.rst``: hold buffers by endpoint class, the HB delay cells freed and four cell families barred,
   judged at the tree step and on the routing window.
 - ``23_revision_global_route.rst``: the revised RTL of release 1.1 with the frozen outline and the QN pair step, judged
