@@ -583,4 +583,4 @@ starting utilization   53.04%
 =====================  =========================
 
 Later netlists keep this outline. The floorplan takes the core from the configuration rather than from the synthesized
-area, and the revision's netlist starts at 50.62% of it.
+area, and the revision's netlist starts at 50.78% of it (run 24).

@@ -32,7 +32,8 @@ placed cells                 75,886               75,886
 clock skew (sign-off)        28.4 ps              28.4 ps
 ===========================  ===================  ===================
 
-Detailed routing took 1 h 33 min here against 3 h 35 min in run 19, which ran beside two other routing runs and CI.
+The detailed-route step took 1 h 37 min here (the router's own passes 1 h 33 min), against 3 h 35 min in run 19,
+which ran beside two other routing runs and CI.
 
 3 Worst Paths
 =============
