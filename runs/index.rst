@@ -65,6 +65,9 @@ Run    Commit    Stage reached                               WNS      TNS      H
                  window (markers of the window)
 23     0876e6e   release 1.1 revision to global route, HB    +1.6     0        n/a     0         n/a     64,146  20,212
                  cells free in every step (scratch)
+24     6fdfd64   first ``make signoff`` of the revision:     +17.1    0        +4.9    0         0       64,627  n/a
+                 SIGNOFF FAIL on rtl (QN renames), rebuilt
+                 and record; goals met
 =====  ========  ==========================================  =======  =======  ======  ========  ======  ======  =========
 
 Records:
@@ -96,5 +99,6 @@ Records:
   class and power by unit.
 - ``22_cell_set_window.rst``: hold buffers by endpoint class, the HB delay cells freed and four cell families barred,
   judged at the tree step and on the routing window.
+- ``24_revision_signoff.rst``: the first full sign-off of the revision; goals met, ``rtl`` failed on the QN renames.
 - ``23_revision_global_route.rst``: the revised RTL of release 1.1 with the frozen outline and the QN pair step, judged
   at global route; port buffers taken from the HB cells.

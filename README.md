@@ -8,79 +8,71 @@ register files the states, and one SRAM the coefficients. A 256-bit node-voltage
 fixed latency of two cycles. The block is a flat ASAP7 design at 1.0 GHz, built with OpenROAD-flow-scripts and the project's
 own floorplan, power-grid, scan, slice-placement and clock scripts.
 
-![Floorplan of fdl_unit, run 08, drawn from its placed database by make picture: SRAM macros grey in the north band, the six lane slices and the two broadcast columns red, logic blue and flops orange, M8 and M9 bump straps in outline](runs/floorplan.png)
+![Layout of fdl_unit, release 1.0 (run 21), drawn from its routed eco database by flow/picture.tcl without fill cells: SRAM macros grey in the north band, the six lane slices, the interpolator's slices and the two broadcast columns red, logic blue and flops orange, M8 and M9 bump straps in outline](runs/floorplan.png)
 
 ## Status
 
-Run 19 is one uninterrupted `make signoff NUM_CORES=8` from a clean clone of commit `80ba0d4`, 5 h 38 min in all
-(`runs/19_clock_chains_signoff.rst`). Its flow takes the SRAM clock chain taps and the ECO round's clock step of
-`9af67d1`, and the routed clock tree meets the plan for the first time: the project's clock-tree check on the eco
-database gives 262.5 to 289.7 ps of insertion at SS and 27.2 ps of skew, against 300 ps and 30 ps, with every SRAM clock
-pin at 266.5 to 278.3 ps. Scan shift through all eight chains, the slice, SLVT, floorplan and four-state checks passed on
-the same database. The make's own `signoff run` failed on two checks of the commit, not of the design: the committed
-views were run 15's (`rebuilt`) and `runs/signoff.csv` held run 15's wire length (`record`). Commit `34b308a` takes the
-views that run 19 rebuilt and closes the clock-tree row, so `signoff/pending` is empty; its flow equals `80ba0d4`'s, and
-the commits between add only the routing-window tools, views and records. On run 19's database at `34b308a`,
-`signoff run --record` ended `SIGNOFF PASS` (29 checks passed) and wrote `runs/signoff.csv`, and `signoff run
---release` ended `SIGNOFF PASS fdl_unit: 30 passed; not applicable: frozen, antenna, levels, faults`. Commit `34b308a`
-(flow of `80ba0d4`, figures of run 19) is release 1.0 of `fdl_unit`. The RTL is frozen at commit `c6c315d`. The frozen outline, from that
-commit's synthesized netlist at 53% starting utilization, is a core of 237.924 x 158.490 um in a die of 240.084 x
-160.650 um (38,569.5 um2, a goal of the specification that every run meets).
+**Release 1.0** of `fdl_unit` is commit `34b308a` (flow and RTL of `80ba0d4`, figures of run 19). On run 19's database,
+`signoff run --release` ended `SIGNOFF PASS fdl_unit: 30 passed; not applicable: frozen, antenna, levels, faults`. Run 21
+rebuilt it with `make signoff NUM_CORES=8` from a clean clone of `11dbda5`, whose flow and RTL equal `34b308a`'s: sign-off
+passed with 30 checks, the own checks passed, and every figure equalled run 19's (`runs/21_release_rebuild.rst`, which
+also gives the release's worst paths by port group, its hold buffers by class and its power by unit). To rebuild release
+1.0, check out `11dbda5` and run `make signoff`.
 
-The ECO round of run 19 swapped eight clock buffers to balance the tree on extracted wires and found no setup, hold or
-slew pin to repair. The figures below come from run 19 unless another run is named.
+**Main is release 1.1 in progress and is not signed off.** Release 1.1 recovers area and power in the frozen outline
+(die 240.084 x 160.650 um). Against release 1.0, main has:
 
-| Target | Specification | Measured | Commit, run |
+- one interpolator slice shared over the three phases and both delay groups, with the ring reads in pairs four steps
+  apart (2,494 synthesized cells against 6,818);
+- one rounding unit for the twelve results of a line, with a history queue read by pointer behind an output register,
+  so that `hist_ready` reaches 89 flops instead of 343, and a wave handshake to the ring buffer (6,149 synthesized cells
+  against 10,654);
+- the inverter pairs around 304 QN-only flops removed ahead of the floorplan (`flow/qn_pairs.tcl`, 608 inverters);
+- the kit's HB delay cells for the tree step's hold repair (one HB4xp67 where a chain of BUFx2 stood), and AO221x1,
+  AO221x2, AO32x1 and OA211x2 barred for the router's M2 markers (runs 22 and 23);
+- the frozen outline taken from the configuration rather than from the synthesized area;
+- the plan's revision (Design Plan, sections 4 to 7, 10 and 12) with its design review (findings V1 to V5), and the
+  answer for the other units above their planned size (plan section 10, no change made).
+
+The locked testbench passes unchanged on main's RTL: ten runs, 8 lines per timestep, 109 cycles of latency (105 in
+release 1.0, limit 112), mutants 26 of 30 and 18 of 20 in control, line and branch coverage 99.9% and 99.4%. `make ci`
+passed from a clean clone of `3a45478` in 9 min 21 s, beside the end of run 24's detailed route. Run 23 judged
+the revision at global route. Run 24, `make signoff NUM_CORES=8` from a clean clone of `6fdfd64`, is the first full run of
+main; it ended in 2 h 22 min with `SIGNOFF FAIL`: 27 checks passed, the goals of release 1.1 among them, and `rtl`, `rebuilt` and `record` failed (`runs/24_revision_signoff.rst`). `rtl` fails on the flops that the QN pair step renames in the new output stage; `rebuilt` and `record` fail because the views and `runs/signoff.csv` are release 1.0's. The own checks passed, except that the port-group check of that commit stopped on a fault of its own script (fixed in `299c0f4`); the fixed check on run 24's database gives `smp_*` 28.6 ps against 30 ps. All four misses are listed in `signoff/pending`, and the main figures below come from run 24 at `6fdfd64`.
+
+The table gives release 1.0's figures, release 1.1's targets (goals in `signoff/fdl_unit.toml` and the own check
+`make check-port-slack`) and main's figures where a run has them.
+
+| Target | Specification or goal | Release 1.0 (`80ba0d4`, run 19; run 21 equal) | Main |
 |---|---|---|---|
-| Lines per timestep (`+test=workload`) | at least 8 | 8 | `80ba0d4`, run 19 |
-| Line latency (`+test=workload`) | at most 112 cycles | 105 cycles | `80ba0d4`, run 19 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 90% and 95% in control (27 of 30 and 19 of 20 in run 08) | `80ba0d4`, run 19 |
-| Line and branch coverage | 90% | 99.9% and 99.7% | `80ba0d4`, run 19 |
-| Setup slack, routed, both modes, SS | 0 ps | +4.08 ps in `func`, +6.69 ns in `shift` | `80ba0d4`, run 19 |
-| Hold slack, routed, both modes, all corners | 0 ps | +5.46 ps (FF), +13.6 ps (TT), +18.7 ps (SS) | `80ba0d4`, run 19 |
-| Slew, both modes (SDC limit) | at most 320 ps | no pin over the limit | `80ba0d4`, run 19 |
-| DRC, LVS, router markers | none | 0 violations, LVS pass, 0 markers | `80ba0d4`, run 19 |
-| Static IR drop per rail | at most 3% | 2.11% on VDD, 1.75% on VSS, estimate on typical SRAM views | `80ba0d4`, run 19 |
-| Power, workload at TT | reported | 91.44 mW, 63.37 mW of it in the macros (estimate) | `80ba0d4`, run 19 |
-| Clock skew and insertion at SS (plan) | 30 ps, 300 ps | 27.2 ps and 289.7 ps latest (262.5 ps earliest), own check on the routed database; sign-off's skew 28.4 ps | `80ba0d4`, run 19 |
-| Starting utilization and aspect ratio | 53%, 1.5:1 | 53.09%, 1.501 | `c1f343d`, run 08 (same outline in run 17) |
-| Standard cells | about 48,000 placed (estimate); planned 72,407 routed, as measured (Design Plan, section 10) | 75,886 placed cells in the final database, 56.1% utilization | `80ba0d4`, run 19 |
-| SLVT share of cells | at most 32% | 4.95% | `80ba0d4`, run 19 |
-| Slice check, routed database | pass | pass | `80ba0d4`, run 19 |
-| Scan shift through all eight chains, final netlist | pass | pass | `80ba0d4`, run 19 |
-| Four-state reset check | no unknown control output | pass | `80ba0d4`, run 19 |
-| Floorplan check with the pin order | pass | pass | `80ba0d4`, run 19 |
+| Lines per timestep (`+test=workload`) | at least 8 | 8 | 8 (`0b38e47`, RTL bench) |
+| Line latency (`+test=workload`) | at most 112 cycles | 105 cycles | 109 cycles (`0b38e47`, RTL bench) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 90% and 95% in control | 86.7% and 90% (`0b38e47`) |
+| Line and branch coverage | 90% | 99.9% and 99.7% | 99.9% and 99.4% (`0b38e47`) |
+| Placed cells in the final database (release 1.1) | at most 66,000 | 75,886 | 64,627 (`6fdfd64`, run 24) |
+| Power, workload at TT (release 1.1) | at most 89.0 mW | 91.44 mW: macros 63.37 (30 of it fixed), clock tree 8.57, registers 8.41, combinational 11.08 | 88.26 mW: macros 63.37, clock tree 7.08, registers 6.92, combinational 10.88 (`6fdfd64`, run 24) |
+| Setup slack of every port group at SS (release 1.1) | at least 30 ps | `hist_*` 4.1 ps (`hist_ready`), `smp_*` 54.4, `scan_*` 189.0, `bcast_*` 266.9 | `smp_*` 28.6 ps (`rst_n` to `smp_ready`, missed), `hist_*` 35.6, `scan_*` 208.3, `bcast_*` 213.5 (`6fdfd64`, run 24) |
+| Setup slack, routed, both modes, SS | 0 ps | +4.08 ps in `func`, +6.69 ns in `shift` | +17.07 ps in `func`, +6.71 ns in `shift` (`6fdfd64`, run 24) |
+| Hold slack, routed, both modes, all corners | 0 ps | +5.46 ps (FF), +13.6 ps (TT), +18.7 ps (SS) | +4.86 ps (FF), +14.8 ps (TT), +18.1 ps (SS) (`6fdfd64`, run 24) |
+| Slew, both modes (SDC limit) | at most 320 ps | no pin over the limit | no pin over the limit (`6fdfd64`, run 24) |
+| DRC, LVS, router markers | none | 0 violations, LVS pass, 0 markers | 0 violations, LVS pass, 0 markers (`6fdfd64`, run 24) |
+| Static IR drop per rail | at most 3% | 2.11% on VDD, 1.75% on VSS, estimate on typical SRAM views | 2.11% on VDD, estimate on typical SRAM views (`6fdfd64`, run 24) |
+| Clock skew and insertion at SS (plan) | 30 ps, 300 ps | 27.2 ps and 289.7 ps latest, own check on the routed database | 26.0 ps and 282.9 ps latest, own check on the routed database (`6fdfd64`, run 24) |
+| Outline | die 240.084 x 160.650 um, frozen at 53% | 53.09% at the start | same die, 50.78% at the start (`6fdfd64`, run 24) |
+| SLVT share of cells | at most 32% | 4.95% | 5.08% (`6fdfd64`, run 24) |
+| Slice, scan shift (8 chains), four-state, floorplan checks | pass | pass | pass (`6fdfd64`, run 24) |
 
-Earlier builds are in `runs/index.rst`. Run 08 (`c1f343d`) was the first with the rebuilt supply grid (M8 and M9
-strap pairs through the bumps, M7 every 5.4 um, M5 straps over the SRAMs), which took the static drop from 8.13% to
-2.11%, and with the repair limits of the flow SDC; it missed hold at FF by 6.1 ps and slew on one pin by 8.1 ps. Commit
-`e10f60d` added hold margins and a wire limit to the flow for those misses, and run 16 closed both on run 08's own
-database with the ECO round (hold +1.51 ps, no slew miss). The IR-drop pictures are `runs/ir_run06.png` and
-`runs/ir_run08.png`, and the routed picture of run 19 is `runs/routed.png` (`make layout-picture` on its eco GDS).
+Hold buffers: release 1.0's final database has 6,378, half of them in front of scan data inputs, all BUFx2 (run 21);
+the tree step of main inserts one HB4xp67 a chain (3,702 in run 24, against 5,984), and run 24's final database holds
+3,997 hold buffers.
 
-The clock-tree targets were missed on three routed attempts (runs 06, 08 and 15; run 17 repeated run 15 at 322.9 ps
-and 64.7 ps). Run 18 found the cause: global routing sent two SRAM chain stages round the full row under the SRAMs, and
-the registers arrive unevenly earlier on extracted wires than on the tree step's estimate. Commit `9af67d1` changed the
-flow for both (chain taps near each SRAM; a clock step in the ECO round that balances the tree again on the extracted
-wires), and run 19 is the first routed run of that flow. An ECO round that adds cells (`make eco`) is still not local on
-the whole block (runs 13 and 14) and is not part of `make signoff`. `make ci` passed from a clean clone of `36914b4` in
-19 min 02 s on an idle machine, within the aim of 20 minutes, and from a clean clone of `9410088` in 21 min 16 s beside
-run 19's detailed route.
+What is closed: release 1.0 as above, with its hand-off views (GDS, LEF, SS and FF Liberty, netlist, SPEF, standalone
+SDC of each mode), pin order and integration notes (`doc/integration.rst`). What is open: release 1.1 (the `rtl` check with the QN pair step's renamed flops, the `smp_*` port group at 28.6 ps, and the release run with its views and record), the
+local route for an ECO round that adds cells (runs 13 and 14; `make eco` is not in `make signoff`), clock gates for the state store's rarely loaded registers (720 flops, about 1.4 to 1.7 mW by an estimate on run 21's
+activity, not built), and the lane,
+staging and sequencer savings that plan section 10 names but the revision does not make.
 
-Run 20 (`runs/20_m2_window_study.rst`) traced the first detailed-route pass's M2 end-of-line markers, on a window of a
-third of the block (`make grt-plain`, `make route-window`, `make route-markers`), to the pin access inside a few cell
-families with short, adjacent input pins (AO221, AO32, OA211), not to neighbouring cells. Leaving out AO221x1, AO32x1
-and OA211x2 took the window's markers down by 16%, and synthesis put AO221x2, with the same pins and rate, in their
-place. No cell-set change is in the flow.
-
-What is closed: the specification, interface, review table, reference model, cycle model, the full RTL at six lanes
-with all eight macros, the testbench with its ten runs, coverage and mutants, the constraints of both modes, the flow
-from RTL to GDS with the ECO round, one uninterrupted `make signoff` of a single commit (runs 17 and 19), setup, hold,
-slew, DRC, LVS, routing, IR drop and power, the plan's clock-tree targets on the routed database (run 19), the hand-off
-views (GDS, LEF, SS and FF Liberty, netlist, SPEF, standalone SDC of each mode), the pin order, the integration notes
-(`doc/integration.rst`) and the project's own checks. What is open: a local route for an ECO that adds cells, and the
-first detailed-route pass's M2 end-of-line markers (3 h 35 min of detailed routing in run 19), whose cause run 20 shows
-but whose fix is not in the flow.
+Earlier builds are in `runs/index.rst`. The IR-drop pictures are `runs/ir_run06.png` and `runs/ir_run08.png`.
 
 ## Layout of the repository
 
@@ -121,9 +113,14 @@ the same database (`make views VIEWS_VARIANT=eco`, `check-views-spef`, `check-la
 `make eco` and `make eco-final` for an ECO round that adds cells and routes them, with the flow's final extraction or,
 given `ECO_SIGNOFF=build/signoff/NAME`, a sign-off run's parasitics, and `ECO_ROUTE=stepped` (default) or `held` for its
 detailed route (neither is local on the whole block yet, runs 13 and 14), and
-`make layout-picture` for the routed picture from the GDS, `make picture` for the floorplan picture, `make ir-picture
+`make layout-picture` for a metal picture from the GDS, `make picture` for the floorplan picture (`flow/picture.tcl` with
+`PICTURE_ODB` set draws any database), `make ir-picture
 IR_RUN=build/signoff/NAME/ir` for the IR-drop map of a sign-off run, and `make bumps` for the IR feed points of the
 grid.
 
-A full build to GDS takes four to five hours on eight threads and 28 GB of memory, most of it in detailed routing (runs 06,
-08 and 15), the ECO round with its final report and GDS about 16 minutes more, and the sign-off run 20 to 30 minutes.
+Build times depend on what else runs. Run 21 (release 1.0's flow, eight threads) reached the end of detailed routing in
+2 h 09 min, with routing-window, tree-step and synthesis runs of four to six threads beside it, and detailed routing
+itself took 1 h 37 min at 28.8 GB; the ECO round, views, sign-off and own checks took 34 min more. Run 19, beside two
+routing runs and CI, took 5 h 38 min in all (detailed routing 3 h 35 min). `make check-layout` now also runs the
+port-group check (`check-port-slack`, `port-paths-ff`), and `make hold-classes` and `make power-units` report hold
+buffers by endpoint class and a sign-off run's power by unit.
