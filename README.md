@@ -36,7 +36,8 @@ also gives the release's worst paths by port group, its hold buffers by class an
 
 The locked testbench passes unchanged on main's RTL: ten runs, 8 lines per timestep, 109 cycles of latency (105 in
 release 1.0, limit 112), mutants 26 of 30 and 18 of 20 in control, line and branch coverage 99.9% and 99.4%. `make ci`
-passed from a clean clone of `3a45478` in 9 min 21 s, beside the end of run 24's detailed route. Run 23 judged
+passed from a clean clone of `23aa218` in 7 min 32 s on an idle machine (and of `3a45478` in 9 min 21 s beside run 24's
+detailed route). Run 23 judged
 the revision at global route. Run 24, `make signoff NUM_CORES=8` from a clean clone of `6fdfd64`, is the first full run of
 main; it ended in 2 h 22 min with `SIGNOFF FAIL`: 27 checks passed, the goals of release 1.1 among them, and `rtl`, `rebuilt` and `record` failed (`runs/24_revision_signoff.rst`). `rtl` fails on the flops that the QN pair step renames in the new output stage; `rebuilt` and `record` fail because the views and `runs/signoff.csv` are release 1.0's. The own checks passed, except that the port-group check of that commit stopped on a fault of its own script (fixed in `299c0f4`); the fixed check on run 24's database gives `smp_*` 28.6 ps against 30 ps. All four misses are listed in `signoff/pending`, and the main figures below come from run 24 at `6fdfd64`.
 
