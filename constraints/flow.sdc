@@ -41,3 +41,16 @@ if {[llength $sram_clock_pins] == 0} {
   error "flow.sdc: no SRAM clock pin found"
 }
 set_clock_uncertainty -hold 23 $sram_clock_pins
+
+# Output margin
+# Every port group keeps 30 ps of setup slack at SS in sign-off (the target
+# of release 1.1). The tightest port paths run from rst_n through one AND
+# gate into the two handshake outputs, inside the 170 ps that the reset and
+# output budgets leave, and came out at 28.6 ps (smp_ready) and 35.6 ps
+# (hist_valid) in run 24, where repair had judged them met. Here every
+# output's budget is 40 ps shorter, so that repair sizes those port buffers
+# and gates; the sign-off modes keep the specification's budgets.
+set output_margin 40
+set_output_delay {*}$outside -max [expr {500 + $output_margin}] [get_ports {smp_ready hist_valid hist_data[*]}]
+set_output_delay {*}$outside -max [expr {400 + $output_margin}] [get_ports {bcast_out_valid bcast_out_data[*]}]
+set_output_delay {*}$outside -max [expr {$scan_budget + $output_margin}] [get_ports scan_out[*]]

@@ -539,8 +539,12 @@ The inverters on QN are removed where a register can hold its value inverted wit
 from an inverter with no other load, and whose QN feeds one inverter and nothing else, is given the inverter's input on D
 and drives that inverter's loads from QN, and both inverters go (``flow/qn_pairs.tcl``, ahead of the floorplan). The flop
 is renamed with ``_n`` ahead of its bit index, so that the equivalence checks pair it with its register as an inverted
-one, and sliced registers are left out because the slice placement finds them by name. On the revision's netlist the step
-flips 304 flops and removes 608 inverters. Mapping all flops inverted and synthesizing again made the netlist 2.7%
+one, and sliced registers are left out because the slice placement finds them by name. The comparison with the RTL pairs
+such a flop through the name of the net that QN now drives, so a flop whose old Q net has only a number (``_015014_``)
+is left as it is: nine bits of the output stage's ``current_q`` were flipped with numbered nets in run 24, lost their
+partners, and failed the ``rtl`` check on 2,182 registers behind them. On the revision's netlist the step flips 295 flops
+and removes 590 inverters; 24 more would qualify but have a numbered Q net and keep their inverters. With that rule, the ``rtl`` check passed
+on run 24's synthesized netlist after the step (28,888 compare points, 3 on random cycles). Mapping all flops inverted and synthesizing again made the netlist 2.7%
 larger and is not used.
 
 ``LANES`` may be 6 to 8: five lanes need 96 issue cycles a line, which leaves 16 cycles for the pipeline against the

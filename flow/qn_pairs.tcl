@@ -46,6 +46,7 @@ proc sole_inverter {net direction} {
 # qualify only while their scan input is open, because a stitched QN also
 # drives the next flop's SI.
 set candidates {}
+set unnamed    0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(DFFHQN|SDFH)x} $master] || [$inst isDoNotTouch]} {
@@ -78,6 +79,14 @@ foreach inst [$block getInsts] {
   set in_net  [[$first findITerm A] getNet]
   set out_net [[$second findITerm Y] getNet]
   if {$in_net eq "NULL" || $out_net eq "NULL" || $in_net eq $out_net} {
+    continue
+  }
+  # The flop's old Q must keep a name from the RTL: the comparison with the
+  # RTL pairs a renamed, inverted flop with its register through the name of
+  # the net that QN drives. A numbered net (_123_, net123) carries none, and
+  # such a flop stays as it is.
+  if {[regexp {^(_[0-9]+_|net[0-9]+)$} [$out_net getName]]} {
+    incr unnamed
     continue
   }
   lappend candidates [list $inst $first $second]
@@ -225,7 +234,7 @@ if {[info exists ::env(QN_PAIRS_LIST)]} {
 }
 
 utl::info FLW 934 "QN pairs: [llength $candidates] flops qualify, [llength $selected] flipped,\
-  [expr {2 * [llength $selected]}] inverters removed."
+  [expr {2 * [llength $selected]}] inverters removed; $unnamed left with a numbered Q net."
 
 if {[info exists ::env(OUT_ODB)]} {
   write_db $::env(OUT_ODB)

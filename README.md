@@ -27,7 +27,7 @@ also gives the release's worst paths by port group, its hold buffers by class an
 - one rounding unit for the twelve results of a line, with a history queue read by pointer behind an output register,
   so that `hist_ready` reaches 89 flops instead of 343, and a wave handshake to the ring buffer (6,149 synthesized cells
   against 10,654);
-- the inverter pairs around 304 QN-only flops removed ahead of the floorplan (`flow/qn_pairs.tcl`, 608 inverters);
+- the inverter pairs around 295 QN-only flops removed ahead of the floorplan (`flow/qn_pairs.tcl`, 590 inverters);
 - the kit's HB delay cells for the tree step's hold repair (one HB4xp67 where a chain of BUFx2 stood), and AO221x1,
   AO221x2, AO32x1 and OA211x2 barred for the router's M2 markers (runs 22 and 23);
 - the frozen outline taken from the configuration rather than from the synthesized area;
