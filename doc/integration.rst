@@ -6,10 +6,10 @@ Yellowtail-FDL Integration Notes
 =======
 
 ``fdl_unit`` is a flat ASAP7 hard block, clocked at 1.0 GHz, of which the simulator chip carries 16 beside its
-network-solver tiles. It holds 76,551 placed standard cells (run 15) and eight SRAM macros in a band along its north edge. Its signal pins
-sit on the south, west and east edges, and its supply pins are M9 straps. The figures in these notes come from run 06
-(commit ``eaac5f4``), run 08 (commit ``c1f343d``) or run 15 (commit ``6309d99``, ``SIGNOFF PASS``), as each names. The
-plan's clock-tree targets are still missed, and the open items stand in the README and in ``signoff/pending``.
+network-solver tiles. It holds 64,184 placed standard cells and eight SRAM macros in a band along its north edge. Its
+signal pins sit on the south, west and east edges, and its supply pins are M9 straps. These notes describe release 1.1.
+Their figures come from run 25, ``make signoff`` from a clean checkout of commit ``ad7d368``, and are read from its eco
+database, its views and its sign-off run.
 
 The outline is given below.
 
@@ -70,22 +70,22 @@ buffer chain of its own. The figures are given below.
 =======================================  ===========================  ==========================================
 Figure                                   Value                        Source
 =======================================  ===========================  ==========================================
-mean clock arrival at the registers, SS  259.9 ps                     sign-off, run 15
-mean clock arrival at the registers, TT  198.6 ps                     sign-off, run 15
-mean clock arrival at the registers, FF  164.9 ps                     sign-off, run 15
-clock skew, SS                           32.0 ps                      sign-off, run 15
-skew of the port registers               15.3 ps                      sign-off, run 15
-register arrivals, SS, late derate       258.1 to 293.2 ps            ``make check-clock-tree``, run 15
-clock tree path in the SS view           212.2 to 303.3 ps            ``views/fdl_unit_ss.lib``, run 15
-clock tree path in the FF view           138.4 to 206.0 ps            ``views/fdl_unit_ff.lib``, run 15
+mean clock arrival at the registers, SS  254.2 ps                     sign-off, run 25
+mean clock arrival at the registers, TT  194.3 ps                     sign-off, run 25
+mean clock arrival at the registers, FF  161.0 ps                     sign-off, run 25
+clock skew, SS                           26.9 ps                      sign-off, run 25
+skew of the port registers               12.3 ps                      sign-off, run 25
+register arrivals, SS, late derate       257.3 to 283.6 ps            ``make check-clock-tree``, run 25
+clock tree path in the SS view           212.8 to 270.0 ps            ``fdl_unit_ss.lib``, run 25
+clock tree path in the FF view           138.0 to 180.3 ps            ``fdl_unit_ff.lib``, run 25
 =======================================  ===========================  ==========================================
 
 Every port budget counts from the mean clock arrival at the unit's registers. The chip must therefore balance each unit's
 ``clk`` pin as a sink whose own insertion delay is the mean arrival above (the Liberty views carry it as the clock tree
 path of ``clk``), so that the unit's port registers are clocked
-together with the solver's registers and with the neighbouring units. Note that the insertion falls by 95 ps from SS to
-FF, which the chip tree must follow at both corners. The plan's targets (300 ps of insertion and 30 ps of skew at SS) are
-still open on the project's own check.
+together with the solver's registers and with the neighbouring units. Note that the insertion falls by 93 ps from SS to
+FF, which the chip tree must follow at both corners. The routed tree of run 25 meets the plan's targets at SS on the
+project's own check, with its latest sink at 283.6 ps against 300 ps of insertion and 26.3 ps of skew against 30 ps.
 
 5 Reset
 =======
@@ -123,33 +123,33 @@ Ports                                          Dir    ``func`` (1.000 ns)    ``s
 ======
 
 The unit has eight scan chains from ``scan_in[k]`` to ``scan_out[k]``, stitched by location after global placement, with
-9,476 scan flops in all. The scan flops pass their data on from QN, so a chain inverts when it holds an odd number of
-flops. The chains of run 06 are listed below, as traced on the routed database and shifted in simulation
+9,001 scan flops in all. The scan flops pass their data on from QN, so a chain inverts when it holds an odd number of
+flops. The chains of run 25 are listed below, as traced on its routed eco database and shifted in simulation
 (``make check-scan-shift``).
 
 =====  =======  ===============
 Chain  Flops    Data at output
 =====  =======  ===============
-0      1,184    not inverted
-1      1,185    inverted
-2      1,184    not inverted
-3      1,185    inverted
-4      1,184    not inverted
-5      1,185    inverted
-6      1,184    not inverted
-7      1,185    inverted
+0      1,125    inverted
+1      1,125    inverted
+2      1,125    inverted
+3      1,125    inverted
+4      1,125    inverted
+5      1,125    inverted
+6      1,125    inverted
+7      1,126    not inverted
 =====  =======  ===============
 
 ``scan_en`` must be 0 in functional operation and 1 during shift, at 100 MHz. It reaches the scan enable of every flop and
 the test enable of every clock gate, so shift reaches every register. The chain order follows the placement, so the
-lengths and inversions above hold for the run 06 layout only and must be taken again from each new layout. The chip can
+lengths and inversions above hold for the run 25 layout only and must be taken again from each new layout. The chip can
 concatenate chains, and a concatenated chain inverts when its parts hold an odd number of flops in all.
 
 8 Supplies
 ==========
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are the M9 straps, 2 um wide, which run from
-y = 1.071 to 159.579 um. The grid of run 08 is given below; the bump centres are those of ``flow/bump_plan.tcl``.
+y = 1.071 to 159.579 um. The grid of run 25 is given below; the bump centres are those of ``flow/bump_plan.tcl``.
 
 =====  ==================================================  ===========================================
 Layer  Straps                                              Position
@@ -172,8 +172,8 @@ Each bump is a 16 um pad on M9 centred on the crossing of its rail's strap pairs
 bumps. The analysis feeds the grid at points every 2 um along each M9 strap of the rail under each pad
 (``signoff/fdl_unit.bumps.toml``, written by ``make bumps``, 270 points for ``VDD`` and 310 for ``VSS``), with the
 macro powers of the specification (6 mW per ring macro, 4 mW for the coefficient macro, 2 mW per state macro). The drop
-of run 08 is 2.11% on ``VDD`` and 1.75% on ``VSS``, worst at the state-store SRAM column (x = 164 um), at a workload
-power of 90.6 mW.
+of run 25 is 2.11% on ``VDD`` and 1.75% on ``VSS``, at a workload power of 88.09 mW at TT. Both are worst at the
+state-store SRAM column (x = 164.5 um), at y = 158.0 um on ``VDD`` and y = 122.0 um on ``VSS``.
 
 The block takes its whole drop within the IR limit of 3% of the supply per rail, from those feed points to the cells. The
 chip must therefore place its bumps on the block's own M9 straps at these positions, with no chip grid between a bump and
@@ -213,15 +213,17 @@ TT      0.70 V, 25 C                the only view of the SRAM macros, used at SS
                                     derate of 10%
 ======  ==========================  ==============================================================
 
-The committed LEF and Liberty views come from the eco database of run 15 (``runs/15_clean_signoff.rst``), whose
-sign-off run held them equal to the rebuilt ones.
+The committed LEF and Liberty views come from the eco database of run 25 and were built by its ``make views``, whose
+read-back checks of the LEF and both Liberty views passed. With them committed, sign-off on run 25's build held them
+equal to the rebuilt ones.
 
 10 Slice Placement and Check
 ============================
 
 ``flow/slices.tcl`` places the lanes', the interpolator's and the broadcast stages' datapath registers in bit-ordered
-columns and fixes them. It reads the register names and the geometry from ``flow/slice_config.tcl``. The flow runs it after
-the scan swap and before global placement. It can be run on its own against a floorplan database, as follows::
+columns and fixes them. The interpolator has a single slice, shared by the three phases and both delay groups. The script
+reads the register names and the geometry from ``flow/slice_config.tcl``. The flow runs it after the scan swap and before
+global placement. It can be run on its own against a floorplan database, as follows::
 
     FDL_SLICE_CONFIG=flow/slice_config.tcl openroad -no_init -threads 4 -exit <<EOF
     read_db build/flow/results/asap7/fdl_unit/base/2_floorplan.odb
@@ -252,23 +254,32 @@ broadcast stage 1       ``stage1_data_q``, ``stage1_valid_q``                   
 broadcast stage 2       ``stage2_data_q``, ``stage2_valid_q``                       2 from x = 236.304 westward  257
 ======================  ==========================================================  ===========================  ======
 
-The check passed on the routed database of run 06 with 3,682 sliced flops.
+The check passed on the routed eco database of run 25 with 3,398 sliced flops, 457 in each lane, 142 in the
+interpolator and 257 in each broadcast stage.
 
 11 Estimates
 ============
 
 The SRAM macros have a typical view only, so every figure that rests on their timing is an estimate. These are the setup
 and hold slack of the paths that start or end at a macro pin, at SS and FF, and the arrivals at the macro clock pins
-(312.2 to 326.7 ps at SS in run 06), which enter the block's skew. The IR drop rests on the macro powers of the
-specification, which are estimates too. The port arcs of the views do not rest on the macros, because no input port reaches
-a macro data pin and no macro output reaches an output port in the routed netlist of run 06.
+(264.3 to 280.0 ps at SS with the late derate in run 25, ``make check-clock-tree``), which enter the block's skew. The
+IR drop rests on the macro powers of the specification, which are estimates too. The port arcs of the views do not rest
+on the macros, because no input port reaches a macro data pin and no macro output reaches an output port through logic
+alone in the routed netlist of run 25.
 
 12 What Was Not Checked
 =======================
 
-The pins placed by ``flow/pins.tcl`` from the pin order file were compared with those of run 06 (name, edge, layer and box
-of all 793 pins, on its floorplan and on its final database) and were equal. The floorplan check passed on run 06's placed
-and final databases, and on run 15's final database. The views were rebuilt from run 15 and held equal to the
-committed ones by its sign-off run, and the static IR drop was run on runs 08 and 15. Not yet run: the timing of abutted
-units through the broadcast, a chip tree balanced to the insertion delay in the views, and any check of the chip's bump
-map against the block's straps.
+Run 25 ran ``make signoff`` to its end. Its sign-off judged the eco database, and 28 checks passed, among them setup and
+hold of both modes at SS, TT and FF, routing, DRC, LVS, static IR drop and the workload power. ``rebuilt`` and ``record``
+stayed open in that run, because they compared with the views and figures of release 1.0. With run 25's views and
+figures committed, sign-off on the same build ended ``SIGNOFF PASS`` with 29 checks, and the release run with
+``--release`` is given in the README. The project's own checks passed on the same database: scan shift through all
+eight chains, slices, SLVT share, clock tree, the port groups at SS and FF, the floorplan check (with all 793 pins held
+to the pin order file), the read-back of the LEF and both Liberty views, the views' SPEF against sign-off's, and the
+four-state reset check.
+
+Sign-off does not cover every layout rule. The DRC deck ran on 85 of the die's 425 windows, LVS traced the GDS's metal
+and vias to the cells' pins without extracting devices, and no antenna check was run, because the kit has no antenna
+rules. Not yet run: the timing of abutted units through the broadcast, a chip tree balanced to the insertion delay in the
+views, and any check of the chip's bump map against the block's straps.

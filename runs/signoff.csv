@@ -1,15 +1,15 @@
 name,figure,value
-fdl_unit,bench_line_latency_cycles,105
+fdl_unit,bench_line_latency_cycles,109
 fdl_unit,bench_lines_per_timestep,8
-fdl_unit,cell_area_um2,10102.3
+fdl_unit,cell_area_um2,9124.82
 fdl_unit,core_area_um2,37708.6
 fdl_unit,die_area_um2,38569.5
 fdl_unit,excepted_endpoints,0
 fdl_unit,exceptions,2
-fdl_unit,hold_slack_ns,0.005464
+fdl_unit,hold_slack_ns,0.004773
 fdl_unit,period_ns,1
-fdl_unit,power_mw,91.4351
-fdl_unit,setup_slack_ns,0.004081
-fdl_unit,synth_cells,67458
-fdl_unit,timed_endpoints,41142
-fdl_unit,wire_length_um,596566
+fdl_unit,power_mw,88.0926
+fdl_unit,setup_slack_ns,0.012597
+fdl_unit,synth_cells,58944
+fdl_unit,timed_endpoints,39288
+fdl_unit,wire_length_um,535300
