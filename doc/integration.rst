@@ -273,8 +273,7 @@ alone in the routed netlist of run 25.
 Run 25 ran ``make signoff`` to its end. Its sign-off judged the eco database, and 28 checks passed, among them setup and
 hold of both modes at SS, TT and FF, routing, DRC, LVS, static IR drop and the workload power. ``rebuilt`` and ``record``
 stayed open in that run, because they compared with the views and figures of release 1.0. With run 25's views and
-figures committed, sign-off on the same build ended ``SIGNOFF PASS`` with 29 checks, and the release run with
-``--release`` is given in the README. The project's own checks passed on the same database: scan shift through all
+figures committed, ``signoff run --release`` on the same build ended ``SIGNOFF PASS`` with 30 checks. The project's own checks passed on the same database: scan shift through all
 eight chains, slices, SLVT share, clock tree, the port groups at SS and FF, the floorplan check (with all 793 pins held
 to the pin order file), the read-back of the LEF and both Liberty views, the views' SPEF against sign-off's, and the
 four-state reset check.

@@ -513,6 +513,35 @@ cells (9,793 x 6,149 / 10,654). With the interpolator of this revision the plann
 9,000 flops (72,407 - 6,420 + 2,300 - 4,483 cells). These figures are estimates until the first routed run of the
 revision.
 
+Release 1.1 was counted by the same method in the eco database of run 25 (``make power-units``, which runs
+``scripts/count_cells.tcl``). Its 64,184 placed cells are split by unit below, beside run 06.
+
+==========================================================  ========  ========  ========  ========
+Unit                                                        Run 06    Run 06    Run 25    Run 25
+                                                            cells     flops     cells     flops
+==========================================================  ========  ========  ========  ========
+six lanes (``g_lane[0..5]``)                                25,576    2,997     25,811    2,997
+interpolator (``u_interp``)                                 6,420     441       2,345     171
+ring buffer, coefficient and state staging, register files  12,694    2,514     12,680    2,509
+ingress, sample buffer, configuration                       3,000     1,342     2,507     1,342
+sequencer                                                   2,632     198       2,570     205
+output stage                                                9,793     1,467     5,813     1,260
+broadcast feedthrough                                       773       514       779       514
+reset stages                                                5         3         5         3
+logic that feeds only ports                                 257                 290
+hold buffers                                                4,765               3,842
+clock tree, balance cells and SRAM clock chains             1,818               1,564
+placement and routing repair buffers                        3,448               4,720
+port buffers                                                751                 748
+scan port buffers                                           16                  16
+tie cells                                                   459                 459
+other flow cells                                                                35
+total                                                       72,407    9,476     64,184    9,001
+==========================================================  ========  ========  ========  ========
+
+The interpolator and the output stage came out near their planned sizes (2,300 and 5,700 cells). The repair buffers rose
+by 1,272, and 2,616 inverters still sit directly on a flop's QN after the QN pair step.
+
 The other units that stand above their estimate were asked the same question, whether they work at a higher rate or
 width than the schedule needs. Their placed counts in run 21 and the answers are given below. The savings come from a
 synthesis of each unit alone with the flow's libraries, and none of these changes is made in this revision.
@@ -587,4 +616,4 @@ starting utilization   53.04%
 =====================  =========================
 
 Later netlists keep this outline. The floorplan takes the core from the configuration rather than from the synthesized
-area, and the revision's netlist starts at 50.78% of it (run 24).
+area, and the revision's netlist starts at 50.78% of it (runs 24 and 25).

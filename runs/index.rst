@@ -68,6 +68,10 @@ Run    Commit    Stage reached                               WNS      TNS      H
 24     6fdfd64   first ``make signoff`` of the revision:     +17.1    0        +4.9    0         0       64,627  n/a
                  SIGNOFF FAIL on rtl (QN renames), rebuilt
                  and record; goals met
+25     ad7d368   clean ``make signoff`` of release 1.1's     +12.6    0        +4.8    0         0       64,184  20,183
+                 flow: SIGNOFF OPEN on rebuilt and record
+                 alone; release 1.1 (``3d091e6``) signed
+                 off on its database
 =====  ========  ==========================================  =======  =======  ======  ========  ======  ======  =========
 
 Records:
@@ -99,6 +103,8 @@ Records:
   class and power by unit.
 - ``22_cell_set_window.rst``: hold buffers by endpoint class, the HB delay cells freed and four cell families barred,
   judged at the tree step and on the routing window.
-- ``24_revision_signoff.rst``: the first full sign-off of the revision; goals met, ``rtl`` failed on the QN renames.
 - ``23_revision_global_route.rst``: the revised RTL of release 1.1 with the frozen outline and the QN pair step, judged
   at global route; port buffers taken from the HB cells.
+- ``24_revision_signoff.rst``: the first full sign-off of the revision; goals met, ``rtl`` failed on the QN renames.
+- ``25_release_signoff.rst``: the release 1.1 run; the QN pair step pairs with the RTL, and the handshake outputs meet the
+  port-group bar.

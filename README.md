@@ -8,70 +8,77 @@ register files the states, and one SRAM the coefficients. A 256-bit node-voltage
 fixed latency of two cycles. The block is a flat ASAP7 design at 1.0 GHz, built with OpenROAD-flow-scripts and the project's
 own floorplan, power-grid, scan, slice-placement and clock scripts.
 
-![Layout of fdl_unit, release 1.0 (run 21), drawn from its routed eco database by flow/picture.tcl without fill cells: SRAM macros grey in the north band, the six lane slices, the interpolator's slices and the two broadcast columns red, logic blue and flops orange, M8 and M9 bump straps in outline](runs/floorplan.png)
+![Layout of fdl_unit, release 1.1 (run 25), drawn from its routed eco database by flow/picture.tcl without fill cells: SRAM macros grey in the north band, the six lane slices, the interpolator's slice and the two broadcast columns red, logic blue and flops orange, M8 and M9 bump straps in outline](runs/floorplan.png)
 
 ## Status
 
-**Release 1.0** of `fdl_unit` is commit `34b308a` (flow and RTL of `80ba0d4`, figures of run 19). On run 19's database,
-`signoff run --release` ended `SIGNOFF PASS fdl_unit: 30 passed; not applicable: frozen, antenna, levels, faults`. Run 21
-rebuilt it with `make signoff NUM_CORES=8` from a clean clone of `11dbda5`, whose flow and RTL equal `34b308a`'s: sign-off
-passed with 30 checks, the own checks passed, and every figure equalled run 19's (`runs/21_release_rebuild.rst`, which
-also gives the release's worst paths by port group, its hold buffers by class and its power by unit). To rebuild release
-1.0, check out `11dbda5` and run `make signoff`.
+**Release 1.1** of `fdl_unit` is commit `3d091e6`: the RTL, constraints and flow of `ad7d368`, with the views and
+figures of run 25. Run 25 is `make signoff NUM_CORES=8` from a clean clone of `ad7d368`. It ended in 2 h 24 min with
+`SIGNOFF OPEN` (28 checks passed; `rebuilt` and `record` open, because the committed views and `runs/signoff.csv` were
+still release 1.0's), and every own check passed. Its views and the figures of `signoff run --record` on its build were
+then committed as `3d091e6`. On run 25's build at `3d091e6`, `signoff run --release` ended `SIGNOFF PASS fdl_unit: 30 passed; not applicable: frozen, antenna, levels, faults`
+(`runs/25_release_signoff.rst`). `3d091e6` differs from `ad7d368` only in the committed views, `runs/signoff.csv`,
+`signoff/pending` and documents, and `make signoff` at `3d091e6` rebuilds release 1.1. That command was run at
+`ad7d368`, not at `3d091e6` itself.
 
-**Main is release 1.1 in progress and is not signed off.** Release 1.1 recovers area and power in the frozen outline
-(die 240.084 x 160.650 um). Against release 1.0, main has:
+Against release 1.0, release 1.1 has:
 
 - one interpolator slice shared over the three phases and both delay groups, with the ring reads in pairs four steps
   apart (2,494 synthesized cells against 6,818);
 - one rounding unit for the twelve results of a line, with a history queue read by pointer behind an output register,
   so that `hist_ready` reaches 89 flops instead of 343, and a wave handshake to the ring buffer (6,149 synthesized cells
   against 10,654);
-- the inverter pairs around 295 QN-only flops removed ahead of the floorplan (`flow/qn_pairs.tcl`, 590 inverters);
+- the inverter pairs around 295 QN-only flops removed ahead of the floorplan (`flow/qn_pairs.tcl`, 590 inverters),
+  except where the flop's old Q net has no name from the RTL;
 - the kit's HB delay cells for the tree step's hold repair (one HB4xp67 where a chain of BUFx2 stood), and AO221x1,
   AO221x2, AO32x1 and OA211x2 barred for the router's M2 markers (runs 22 and 23);
+- 40 ps of output margin in the flow SDC, so that repair sizes the paths from `rst_n` into the handshake outputs;
 - the frozen outline taken from the configuration rather than from the synthesized area;
 - the plan's revision (Design Plan, sections 4 to 7, 10 and 12) with its design review (findings V1 to V5), and the
   answer for the other units above their planned size (plan section 10, no change made).
 
-The locked testbench passes unchanged on main's RTL: ten runs, 8 lines per timestep, 109 cycles of latency (105 in
-release 1.0, limit 112), mutants 26 of 30 and 18 of 20 in control, line and branch coverage 99.9% and 99.4%. `make ci`
-passed from a clean clone of `23aa218` in 7 min 32 s on an idle machine (and of `3a45478` in 9 min 21 s beside run 24's
-detailed route). Run 23 judged
-the revision at global route. Run 24, `make signoff NUM_CORES=8` from a clean clone of `6fdfd64`, is the first full run of
-main; it ended in 2 h 22 min with `SIGNOFF FAIL`: 27 checks passed, the goals of release 1.1 among them, and `rtl`, `rebuilt` and `record` failed (`runs/24_revision_signoff.rst`). `rtl` fails on the flops that the QN pair step renames in the new output stage; `rebuilt` and `record` fail because the views and `runs/signoff.csv` are release 1.0's. The own checks passed, except that the port-group check of that commit stopped on a fault of its own script (fixed in `299c0f4`); the fixed check on run 24's database gives `smp_*` 28.6 ps against 30 ps. All four misses are listed in `signoff/pending`, and the main figures below come from run 24 at `6fdfd64`.
+The locked testbench passes unchanged on release 1.1's RTL and netlists: ten runs, 8 lines per timestep, 109 cycles of
+latency (105 in release 1.0, limit 112), mutants 26 of 30 and 18 of 20 in control, line and branch coverage 99.9% and
+99.4% (run 25). `make ci` passed from a clean clone of `ad7d368` in 8 min 49 s beside run 25.
 
-The table gives release 1.0's figures, release 1.1's targets (goals in `signoff/fdl_unit.toml` and the own check
-`make check-port-slack`) and main's figures where a run has them.
+**Release 1.0** of `fdl_unit` is commit `34b308a` (flow and RTL of `80ba0d4`, figures of run 19). On run 19's database,
+`signoff run --release` ended `SIGNOFF PASS fdl_unit: 30 passed; not applicable: frozen, antenna, levels, faults`. Run 21
+rebuilt it with `make signoff NUM_CORES=8` from a clean clone of `11dbda5`, whose flow and RTL equal `34b308a`'s, with
+every figure equal to run 19's (`runs/21_release_rebuild.rst`). To rebuild release 1.0, check out `11dbda5` and run
+`make signoff`.
 
-| Target | Specification or goal | Release 1.0 (`80ba0d4`, run 19; run 21 equal) | Main |
+The table gives the specification's limits and release 1.1's targets (goals in `signoff/fdl_unit.toml` and the own
+check `make check-port-slack`) with the figures of both releases. Main is release 1.1.
+
+| Target | Specification or goal | Release 1.0 (`80ba0d4`, run 19; run 21 equal) | Release 1.1 (`ad7d368`, run 25) |
 |---|---|---|---|
-| Lines per timestep (`+test=workload`) | at least 8 | 8 | 8 (`0b38e47`, RTL bench) |
-| Line latency (`+test=workload`) | at most 112 cycles | 105 cycles | 109 cycles (`0b38e47`, RTL bench) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 90% and 95% in control | 86.7% and 90% (`0b38e47`) |
-| Line and branch coverage | 90% | 99.9% and 99.7% | 99.9% and 99.4% (`0b38e47`) |
-| Placed cells in the final database (release 1.1) | at most 66,000 | 75,886 | 64,627 (`6fdfd64`, run 24) |
-| Power, workload at TT (release 1.1) | at most 89.0 mW | 91.44 mW: macros 63.37 (30 of it fixed), clock tree 8.57, registers 8.41, combinational 11.08 | 88.26 mW: macros 63.37, clock tree 7.08, registers 6.92, combinational 10.88 (`6fdfd64`, run 24) |
-| Setup slack of every port group at SS (release 1.1) | at least 30 ps | `hist_*` 4.1 ps (`hist_ready`), `smp_*` 54.4, `scan_*` 189.0, `bcast_*` 266.9 | `smp_*` 28.6 ps (`rst_n` to `smp_ready`, missed), `hist_*` 35.6, `scan_*` 208.3, `bcast_*` 213.5 (`6fdfd64`, run 24) |
-| Setup slack, routed, both modes, SS | 0 ps | +4.08 ps in `func`, +6.69 ns in `shift` | +17.07 ps in `func`, +6.71 ns in `shift` (`6fdfd64`, run 24) |
-| Hold slack, routed, both modes, all corners | 0 ps | +5.46 ps (FF), +13.6 ps (TT), +18.7 ps (SS) | +4.86 ps (FF), +14.8 ps (TT), +18.1 ps (SS) (`6fdfd64`, run 24) |
-| Slew, both modes (SDC limit) | at most 320 ps | no pin over the limit | no pin over the limit (`6fdfd64`, run 24) |
-| DRC, LVS, router markers | none | 0 violations, LVS pass, 0 markers | 0 violations, LVS pass, 0 markers (`6fdfd64`, run 24) |
-| Static IR drop per rail | at most 3% | 2.11% on VDD, 1.75% on VSS, estimate on typical SRAM views | 2.11% on VDD, estimate on typical SRAM views (`6fdfd64`, run 24) |
-| Clock skew and insertion at SS (plan) | 30 ps, 300 ps | 27.2 ps and 289.7 ps latest, own check on the routed database | 26.0 ps and 282.9 ps latest, own check on the routed database (`6fdfd64`, run 24) |
-| Outline | die 240.084 x 160.650 um, frozen at 53% | 53.09% at the start | same die, 50.78% at the start (`6fdfd64`, run 24) |
-| SLVT share of cells | at most 32% | 4.95% | 5.08% (`6fdfd64`, run 24) |
-| Slice, scan shift (8 chains), four-state, floorplan checks | pass | pass | pass (`6fdfd64`, run 24) |
+| Lines per timestep (`+test=workload`) | at least 8 | 8 | 8 |
+| Line latency (`+test=workload`) | at most 112 cycles | 105 cycles | 109 cycles |
+| Mutants caught | 26 of 30, 14 of 20 in control | 90% and 95% in control | 86.7% and 90% |
+| Line and branch coverage | 90% | 99.9% and 99.7% | 99.9% and 99.4% |
+| Placed cells in the final database (release 1.1) | at most 66,000 | 75,886 | 64,184 |
+| Power, workload at TT (release 1.1) | at most 89.0 mW | 91.44 mW: macros 63.37 (30 of it fixed), clock tree 8.57, registers 8.41, combinational 11.08 | 88.09 mW: macros 63.37, clock tree 7.01, registers 6.92, combinational 10.80 |
+| Setup slack of every port group at SS (release 1.1) | at least 30 ps | `hist_*` 4.1 ps (`hist_ready`), `smp_*` 54.4, `scan_*` 189.0, `bcast_*` 266.9 | `smp_*` 44.5 ps (`rst_n` to `smp_ready`), `hist_*` 54.3, `scan_*` 209.3, `bcast_*` 221.0 |
+| Setup slack, routed, both modes, SS | 0 ps | +4.08 ps in `func`, +6.69 ns in `shift` | +12.60 ps in `func`, +6.71 ns in `shift` |
+| Hold slack, routed, both modes, all corners | 0 ps | +5.46 ps (FF), +13.6 ps (TT), +18.7 ps (SS) | +4.77 ps (FF), +12.2 ps (TT), +12.4 ps (SS) |
+| Slew, both modes (SDC limit) | at most 320 ps | no pin over the limit | no pin over the limit |
+| DRC, LVS, router markers | none | 0 violations, LVS pass, 0 markers | 0 violations, LVS pass, 0 markers |
+| Static IR drop per rail | at most 3% | 2.11% on VDD, 1.75% on VSS, estimate on typical SRAM views | 2.11% on VDD, 1.75% on VSS, estimate on typical SRAM views |
+| Clock skew and insertion at SS (plan) | 30 ps, 300 ps | 27.2 ps and 289.7 ps latest, own check on the routed database | 26.3 ps and 283.6 ps latest, own check on the routed database |
+| Outline | die 240.084 x 160.650 um, frozen at 53% | 53.09% at the start | same die, 50.78% at the start |
+| SLVT share of cells | at most 32% | 4.95% | 5.10% |
+| Slice, scan shift (8 chains), four-state, floorplan checks | pass | pass | pass |
 
 Hold buffers: release 1.0's final database has 6,378, half of them in front of scan data inputs, all BUFx2 (run 21);
-the tree step of main inserts one HB4xp67 a chain (3,702 in run 24, against 5,984), and run 24's final database holds
-3,997 hold buffers.
+release 1.1's has 3,842, 2,436 of them on scan data inputs (run 25, `make hold-classes`).
 
-What is closed: release 1.0 as above, with its hand-off views (GDS, LEF, SS and FF Liberty, netlist, SPEF, standalone
-SDC of each mode), pin order and integration notes (`doc/integration.rst`). What is open: release 1.1 (the `rtl` check with the QN pair step's renamed flops, the `smp_*` port group at 28.6 ps, and the release run with its views and record), the
-local route for an ECO round that adds cells (runs 13 and 14; `make eco` is not in `make signoff`), clock gates for the state store's rarely loaded registers (720 flops, about 1.4 to 1.7 mW by an estimate on run 21's
-activity, not built), and the lane,
-staging and sequencer savings that plan section 10 names but the revision does not make.
+What is closed: releases 1.0 and 1.1 as above, each with its hand-off views (GDS, LEF, SS and FF Liberty, netlist,
+SPEF, standalone SDC of each mode), pin order and integration notes (`doc/integration.rst`, release 1.1's figures from
+run 25). What is open: the clock gates for the state store's rarely loaded registers (720 flops, about 1.4 to 1.7 mW by
+an estimate on run 21's activity, not built, because run 25's tree leaves 3.7 ps of skew to the plan's 30 ps), the
+local route for an ECO round that adds cells (runs 13 and 14; `make eco` is not in `make signoff`), and the lane,
+staging and sequencer savings that plan section 10 names but the revision does not make. The DRC deck of sign-off runs
+on 85 of the die's 425 windows, and the kit has no antenna rules.
 
 Earlier builds are in `runs/index.rst`. The IR-drop pictures are `runs/ir_run06.png` and `runs/ir_run08.png`.
 
@@ -119,7 +126,8 @@ detailed route (neither is local on the whole block yet, runs 13 and 14), and
 IR_RUN=build/signoff/NAME/ir` for the IR-drop map of a sign-off run, and `make bumps` for the IR feed points of the
 grid.
 
-Build times depend on what else runs. Run 21 (release 1.0's flow, eight threads) reached the end of detailed routing in
+Build times depend on what else runs. Run 25 (release 1.1, eight threads) took 2 h 24 min in all at 27.2 GB, beside a
+CI run and small analysis sessions, with 1 h 29 min in detailed routing. Run 21 (release 1.0's flow, eight threads) reached the end of detailed routing in
 2 h 09 min, with routing-window, tree-step and synthesis runs of four to six threads beside it, and detailed routing
 itself took 1 h 37 min at 28.8 GB; the ECO round, views, sign-off and own checks took 34 min more. Run 19, beside two
 routing runs and CI, took 5 h 38 min in all (detailed routing 3 h 35 min). `make check-layout` now also runs the
