@@ -116,4 +116,5 @@ pipe and 0.61 mW in the output stage (1.99 mW in release 1.0).
 
 - The clock gates for the state store's rarely loaded registers were not built. Run 25's clock-tree skew of 26.3 ps
   leaves 3.7 ps to the plan's 30 ps, and more gated branches are balanced coarsely by the tree builder.
-- The DRC deck ran on 85 of the die's 425 windows, as in every sign-off run.
+- The DRC deck runs on 85 of the die's 425 windows a draw. Three more draws on run 25's build (``signoff run --only drc
+  --seed`` 1, 2 and 3) passed as well. How many distinct windows the four draws cover was not counted.

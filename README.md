@@ -18,8 +18,8 @@ figures of run 25. Run 25 is `make signoff NUM_CORES=8` from a clean clone of `a
 still release 1.0's), and every own check passed. Its views and the figures of `signoff run --record` on its build were
 then committed as `3d091e6`. On run 25's build at `3d091e6`, `signoff run --release` ended `SIGNOFF PASS fdl_unit: 30 passed; not applicable: frozen, antenna, levels, faults`
 (`runs/25_release_signoff.rst`). `3d091e6` differs from `ad7d368` only in the committed views, `runs/signoff.csv`,
-`signoff/pending` and documents, and `make signoff` at `3d091e6` rebuilds release 1.1. That command was run at
-`ad7d368`, not at `3d091e6` itself.
+`signoff/pending` and documents, so `make signoff` at `3d091e6` runs the same flow on the same inputs as run 25 did.
+It was run at `ad7d368` (run 25), not at `3d091e6` itself.
 
 Against release 1.0, release 1.1 has:
 
@@ -39,7 +39,7 @@ Against release 1.0, release 1.1 has:
 
 The locked testbench passes unchanged on release 1.1's RTL and netlists: ten runs, 8 lines per timestep, 109 cycles of
 latency (105 in release 1.0, limit 112), mutants 26 of 30 and 18 of 20 in control, line and branch coverage 99.9% and
-99.4% (run 25). `make ci` passed from a clean clone of `ad7d368` in 8 min 49 s beside run 25.
+99.4% (run 25). `make ci` passed from clean clones of `ad7d368` (8 min 49 s beside run 25) and `2191f2d` (10 min 0 s beside three DRC runs).
 
 **Release 1.0** of `fdl_unit` is commit `34b308a` (flow and RTL of `80ba0d4`, figures of run 19). On run 19's database,
 `signoff run --release` ended `SIGNOFF PASS fdl_unit: 30 passed; not applicable: frozen, antenna, levels, faults`. Run 21
@@ -78,7 +78,7 @@ run 25). What is open: the clock gates for the state store's rarely loaded regis
 an estimate on run 21's activity, not built, because run 25's tree leaves 3.7 ps of skew to the plan's 30 ps), the
 local route for an ECO round that adds cells (runs 13 and 14; `make eco` is not in `make signoff`), and the lane,
 staging and sequencer savings that plan section 10 names but the revision does not make. The DRC deck of sign-off runs
-on 85 of the die's 425 windows, and the kit has no antenna rules.
+on 85 of the die's 425 windows a draw (three more draws on run 25's build passed), and the kit has no antenna rules.
 
 Earlier builds are in `runs/index.rst`. The IR-drop pictures are `runs/ir_run06.png` and `runs/ir_run08.png`.
 
