@@ -72,6 +72,9 @@ Run    Commit    Stage reached                               WNS      TNS      H
                  flow: SIGNOFF OPEN on rebuilt and record
                  alone; release 1.1 (``3d091e6``) signed
                  off on its database
+26     057133d   clean ``make signoff`` at release 1.1's     +12.6    0        +4.8    0         0       64,184  20,183
+                 views: SIGNOFF PASS, every database equal
+                 to run 25's
 =====  ========  ==========================================  =======  =======  ======  ========  ======  ======  =========
 
 Records:
@@ -108,3 +111,4 @@ Records:
 - ``24_revision_signoff.rst``: the first full sign-off of the revision; goals met, ``rtl`` failed on the QN renames.
 - ``25_release_signoff.rst``: the release 1.1 run; the QN pair step pairs with the RTL, and the handshake outputs meet the
   port-group bar.
+- ``26_release_repeat.rst``: release 1.1 repeated from a clean clone at a commit with its views; SIGNOFF PASS.

@@ -18,8 +18,10 @@ figures of run 25. Run 25 is `make signoff NUM_CORES=8` from a clean clone of `a
 still release 1.0's), and every own check passed. Its views and the figures of `signoff run --record` on its build were
 then committed as `3d091e6`. On run 25's build at `3d091e6`, `signoff run --release` ended `SIGNOFF PASS fdl_unit: 30 passed; not applicable: frozen, antenna, levels, faults`
 (`runs/25_release_signoff.rst`). `3d091e6` differs from `ad7d368` only in the committed views, `runs/signoff.csv`,
-`signoff/pending` and documents, so `make signoff` at `3d091e6` runs the same flow on the same inputs as run 25 did.
-It was run at `ad7d368` (run 25), not at `3d091e6` itself.
+`signoff/pending` and documents. Run 26, `make signoff NUM_CORES=8` from a clean clone of `057133d` (the release's
+RTL, flow and views), ended `SIGNOFF PASS fdl_unit: 30 passed` in 2 h 14 min on an idle machine, with every stage's
+database equal to run 25's and every own check passed (`runs/26_release_repeat.rst`). To rebuild release 1.1, check out
+`3d091e6` or later and run `make signoff`.
 
 Against release 1.0, release 1.1 has:
 
