@@ -21,7 +21,7 @@ then committed as `3d091e6`. On run 25's build at `3d091e6`, `signoff run --rele
 `signoff/pending` and documents. Run 26, `make signoff NUM_CORES=8` from a clean clone of `057133d` (the release's
 RTL, flow and views), ended `SIGNOFF PASS fdl_unit: 30 passed` in 2 h 14 min on an idle machine, with every stage's
 database equal to run 25's and every own check passed (`runs/26_release_repeat.rst`). To rebuild release 1.1, check out
-`3d091e6` or later and run `make signoff`.
+`3d091e6` and run `make signoff`.
 
 Against release 1.0, release 1.1 has:
 
