@@ -129,7 +129,8 @@ was eased. The last column names the test or run that covers the finding, and it
      - The planned size counted only the interpolator change and left out about 4,500 cells of the output stage.
      - low
      - One combined figure, marked as an estimate until the first routed run.
-     - first synthesis of the revision (plan section 10); routed run not yet made
+     - first synthesis of the revision (plan section 10); routed in run 25 with 64,184 placed cells against about
+       63,800 planned (plan section 10 splits them by unit)
    * - V5
      - The plan gave the 112-cycle limit as the reason for four history places, but the case it named is contention.
      - low

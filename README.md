@@ -63,6 +63,7 @@ check `make check-port-slack`) with the figures of both releases. Main is releas
 | Setup slack of every port group at SS (release 1.1) | at least 30 ps | `hist_*` 4.1 ps (`hist_ready`), `smp_*` 54.4, `scan_*` 189.0, `bcast_*` 266.9 | `smp_*` 44.5 ps (`rst_n` to `smp_ready`), `hist_*` 54.3, `scan_*` 209.3, `bcast_*` 221.0 |
 | Setup slack, routed, both modes, SS | 0 ps | +4.08 ps in `func`, +6.69 ns in `shift` | +12.60 ps in `func`, +6.71 ns in `shift` |
 | Hold slack, routed, both modes, all corners | 0 ps | +5.46 ps (FF), +13.6 ps (TT), +18.7 ps (SS) | +4.77 ps (FF), +12.2 ps (TT), +12.4 ps (SS) |
+| Timing exceptions (`exceptions`, `excepted_endpoints`) | no false path, multicycle path or delay override | 2 and 0 (`runs/signoff.csv` of `34b308a`) | 2 and 0: the two are the `set_case_analysis` of `scan_en` (0 in `constraints/func.sdc`, 1 in `constraints/shift.sdc`), which sign-off counts as exceptions; no path exception stands in either mode, so no endpoint is excepted (run 25's sign-off report) |
 | Slew, both modes (SDC limit) | at most 320 ps | no pin over the limit | no pin over the limit |
 | DRC, LVS, router markers | none | 0 violations, LVS pass, 0 markers | 0 violations, LVS pass, 0 markers |
 | Static IR drop per rail | at most 3% | 2.11% on VDD, 1.75% on VSS, estimate on typical SRAM views | 2.11% on VDD, 1.75% on VSS, estimate on typical SRAM views |
