@@ -409,6 +409,46 @@ clock, enable and test enable, and each copy is placed at the centre of its grou
 registers (run 10). For hold
 repair the kit's HB hold cells stay barred, since the don't-use list takes out every ``*xp*`` cell.
 
+Power Recovery of Release 1.2
+-----------------------------
+
+Release 1.2 keeps the function, the schedule, the outline and the floorplan of release 1.1 and changes only the enables,
+clock gates and chain order that the audit below names. The changes are listed in the order of their measured saving.
+
+**Macro clocks.** The macros' Liberty views give almost all of their power to the clock pins, 1.345 pJ on each edge
+whatever the enables, so a macro draws the same power idle as in use. Each macro clock pin therefore gets its own clock
+gate in the wrapper module, whose enable is the macro's own port enable, as given below. The enable pins of the macro
+stay connected as before, so a gated edge is always an enabled one. The gates' test enable is ``scan_en``, so every macro
+is clocked in ``shift`` as before.
+
+======================  =====================  ==============================================================
+Wrapper                 Gate                   Enable
+======================  =====================  ==============================================================
+``ring_ram_0..2``       ``u_clock_gate``       ``clearing``, or a ring read or a ring write of this macro
+``coef_ram``            ``u_clock_gate``       a coefficient read, or a granted configuration access
+``state_ram_0..3``      ``u_read_gate``        a state read of this macro
+``state_ram_0..3``      ``u_write_gate``       ``clearing``, or a state write-back of this macro
+======================  =====================  ==============================================================
+
+The kit's models of the two SRAMs set the read data unknown on an edge with ``ce_in`` low, and the register-file model
+holds them. With the gate closed the edge does not come, so the read data of every macro hold the last word read. Every
+read is captured in the cycle after it (section 6) and nothing reads the macro outputs later, so the change is not seen
+beyond the capture registers. The gate's enable must be stable at the gate's own clock pin, about one gate delay ahead of
+the macro pin. The SRAM clock chain of the tree step ends at the gate, which stands beside the macro's clock pin, and it is
+aimed so that the macro pin arrives where it did in release 1.1.
+
+**State store registers.** The new-state register file (12 entries of 24 bits), the input register file (12 entries of
+24 bits), the operand registers (``op_x`` and ``op_u`` of three phases, 48 bits each) and the read capture register
+(48 bits) load through hold multiplexers on the free clock. Each group gets a clock gate of its own, whose enable is the
+group's present load condition, and its hold multiplexer goes. That is 31 gates for 912 flops. The gates are placed and
+copied by the region of their registers in the tree step, as the gates of other units are (run 10).
+
+**Scan chains.** The chains are stitched by location after global placement, before the tree exists, so a hop between
+two flops on different leaves sees the skew between them, and 2,436 of run 25's 3,842 hold buffers stand in front of scan
+data inputs. In ``func`` those buffers switch with the data of the flop that they follow. The chains are stitched again
+once the tree is balanced, so that neighbours in a chain share a leaf buffer or a clock gate wherever the chain lengths
+allow, and hold repair follows. Eight chains of about equal length stay, with the same ports and chain ends.
+
 10 Size
 =======
 
