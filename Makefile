@@ -185,4 +185,4 @@ signoff: final
 # ---------------------------------------------------------------------------
 # Project checks
 # ---------------------------------------------------------------------------
-include mk/project.mk mk/verify.mk mk/checks.mk mk/eco.mk mk/views.mk mk/route.mk
+include mk/project.mk mk/verify.mk mk/seeds.mk mk/checks.mk mk/eco.mk mk/views.mk mk/route.mk
