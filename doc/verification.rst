@@ -187,6 +187,41 @@ registers of ``fdl_state_store``, are caught by the state store bench of section
 ``rtl/fdl_output.v:265`` is a wave held while the ring buffer's write register is full, which the ten runs never
 cause; the turnaround bench reaches it, but coverage counts the design's own bench.
 
+3.4 Further Seeds
+-----------------
+
+The bench, mutant and coverage checks make every run at seed 1. ``make seeds`` makes each of the ten runs of section 2
+again at the seeds 2 to 11, every run as a simulation of its own and four side by side. The bench is built as the
+bench check builds it: Verilator with the same options, the files and runs of ``design.json``, the kit's fakeram models
+with a write that replaces the word, and the register file and clock gate models of the project. At seed 1 this build
+prints the same lines as the bench check's runs. The seed sets only the bench's own generator, so it changes
+coefficients, samples, unused header bits, broadcast data and the random gaps and stalls. The beat times of the workload
+run are fixed by its program, and its two figures do not depend on the seed.
+
+A run passes when it exits with status 0 and its last line before the simulator's own report is ``BENCH PASS``. A
+``BENCH FAIL`` or ``%Error`` line, any other exit status, a missing verdict and a run longer than ``SEEDS_TIMEOUT``
+(120 s) fail it. The figures of the workload run are held to the bench goals of the limits file, and a workload run
+that prints none fails. The target writes ``build/verify/seeds/table.txt`` (run, seed, result, figures, time and the
+failure message) with a log of every run beside it, keeps every failed run in the table and fails if any run fails.
+``SEEDS`` and ``SEEDS_DIR`` select other seeds and another folder. The target is not part of CI. Its result on the RTL
+of ``34253de`` is run 27, in which all 100 runs pass.
+
+``make test-seeds`` requires each of the bad inputs below to fail. The first is applied to a copy of the model under
+``build/``, and the others are files in ``tests/cases/`` or options of the same script.
+
+==============================  ==============================================  ==========================================
+Case                            Bad input                                       Failure
+==============================  ==============================================  ==========================================
+``seeds_ties_up.sed``           model rounds ties up instead of to even         ``+test=extremes`` at seeds 2 and 3, with
+                                                                                7 of 20 runs failed
+``seeds_unknown_test.runs``     ``+test=missing``                               ``BENCH FAIL unknown test missing``
+``seeds_tight_goal.toml``       latency goal of at most 100 cycles              ``line_latency_cycles 109 is above 100``
+``seeds_own_seed.runs``         a run that names ``+seed=5`` itself             refused before any run is made
+time-out                        time limit of 0.01 s                            ``time-out after 0.01 s``
+crash                           ``/bin/false`` as the simulator                 ``exit status 1``
+silent                          ``/bin/true`` as the simulator                  ``no verdict``
+==============================  ==============================================  ==========================================
+
 4 Four-State Reset Check
 ========================
 
@@ -323,6 +358,6 @@ The weaknesses below are known and remain open.
 - A coefficient write in flight when a reset starts has no stated outcome in the interface specification, and no run
   tests it. The model applies a write when it is accepted, so it would keep a write that the unit had accepted but not
   yet carried out.
-- Every run uses seed 1. A run with another seed has not been made.
+- Sign-off and CI make every run at seed 1 only. Seeds 2 to 11 are run by ``make seeds`` (section 3.4) outside CI.
 - The bench never raises ``scan_en`` and does not check ``scan_out``.
 - The four-state check covers the RTL only, and its traffic uses two lines at a shift of 16.
