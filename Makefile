@@ -29,7 +29,7 @@ RESULTS = $(BUILD)/results/asap7/fdl_unit/base
 PLACED  = $(RESULTS)/3_place.odb
 CHECKS  = $(BUILD)/checks
 
-.PHONY: synth floorplan place cts route final picture layout-picture bumps count-cells hold-classes power-units pin-table ir-picture
+.PHONY: synth floorplan place cts route final picture layout-picture bumps count-cells hold-classes power-units power-audit test-power-audit pin-table ir-picture
 .PHONY: ci-flow check-floorplan test-check-floorplan test-flow-checks signoff
 
 # ---------------------------------------------------------------------------
@@ -77,6 +77,35 @@ power-units:
 	IN_ODB=$(POWER_ODB) UNIT_MAP=$(CHECKS)/units.tsv openroad -no_init -threads 1 -exit scripts/count_cells.tcl \
 	  > $(CHECKS)/count_cells.log 2>&1 || { tail -5 $(CHECKS)/count_cells.log; exit 1; }
 	$(PYTHON_EXE) scripts/power_units.py $(POWER_RUN)/power/instances.tsv $(CHECKS)/units.tsv
+
+# Macro accesses, hold multiplexers, clock gates and hold buffers of a
+# sign-off run's workload power, with the maps of the database it was run on
+POWER_AUDIT_FLAGS ?=
+power-audit:
+	mkdir -p $(CHECKS)
+	IN_ODB=$(POWER_ODB) UNIT_MAP=$(CHECKS)/units.tsv openroad -no_init -threads 1 -exit scripts/count_cells.tcl \
+	  > $(CHECKS)/count_cells.log 2>&1 || { tail -5 $(CHECKS)/count_cells.log; exit 1; }
+	IN_ODB=$(POWER_ODB) HOLD_MAP=$(CHECKS)/hold_map.tsv openroad -no_init -threads 1 -exit scripts/hold_classes.tcl \
+	  > $(CHECKS)/hold_classes.log 2>&1 || { tail -5 $(CHECKS)/hold_classes.log; exit 1; }
+	IN_ODB=$(POWER_ODB) AUDIT_MAP=$(CHECKS)/audit_map.tsv openroad -no_init -threads 1 -exit scripts/power_audit.tcl \
+	  > $(CHECKS)/power_audit_map.log 2>&1 || { tail -5 $(CHECKS)/power_audit_map.log; exit 1; }
+	$(PYTHON_EXE) scripts/power_audit.py $(POWER_AUDIT_FLAGS) $(POWER_RUN) $(CHECKS)/audit_map.tsv \
+	  $(CHECKS)/units.tsv $(CHECKS)/hold_map.tsv
+
+# The audit must stop on a power table whose last line was cut short. The
+# bad run is a copy of POWER_RUN's four inputs with that one table edited.
+test-power-audit: power-audit
+	rm -rf $(CHECKS)/truncated_run && mkdir -p $(CHECKS)/truncated_run/power $(CHECKS)/truncated_run/activity
+	ln -s $(abspath $(POWER_RUN))/report.json $(CHECKS)/truncated_run/report.json
+	ln -s $(abspath $(POWER_RUN))/power/power.tcl $(CHECKS)/truncated_run/power/power.tcl
+	ln -s $(abspath $(POWER_RUN))/activity/activity.tcl $(abspath $(POWER_RUN))/activity/run.log \
+	  $(CHECKS)/truncated_run/activity/
+	sed -f tests/cases/power_audit_truncated.sed $(POWER_RUN)/power/instances.tsv \
+	  > $(CHECKS)/truncated_run/power/instances.tsv
+	! $(PYTHON_EXE) scripts/power_audit.py $(CHECKS)/truncated_run $(CHECKS)/audit_map.tsv \
+	  $(CHECKS)/units.tsv $(CHECKS)/hold_map.tsv > $(CHECKS)/power_audit_truncated.log
+	grep -q 'FAIL .*instances.tsv:[0-9]*: 5 fields against 6' $(CHECKS)/power_audit_truncated.log
+	@echo "test-power-audit: the truncated power table stopped the audit"
 
 # Hold buffers by the endpoint class they delay, on any database
 HOLD_ODB ?= $(RESULTS)/6_final.odb

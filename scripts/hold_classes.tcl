@@ -58,6 +58,8 @@ set buffers [dict create]
 set chains  [dict create]
 set total   0
 set starts  0
+set map ""
+if {[info exists ::env(HOLD_MAP)] && $::env(HOLD_MAP) ne ""} { set map [open $::env(HOLD_MAP) w] }
 foreach inst [$block getInsts] {
   if {![is_hold $inst]} continue
   incr total
@@ -68,6 +70,7 @@ foreach inst [$block getInsts] {
   }
   set class [expr {[llength $classes] == 1 ? [lindex $classes 0] : "several classes"}]
   dict incr buffers $class
+  if {$map ne ""} { puts $map "[$inst getName]\t$class" }
 
   # A chain starts where the input is not driven by another hold buffer
   set first 1
@@ -85,6 +88,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+if {$map ne ""} { close $map }
 if {$total == 0} {
   puts "FAIL no hold buffer (hold<N>) in $::env(IN_ODB)"
   exit 1
