@@ -53,7 +53,8 @@ The kit's macro models charge 1.345 pJ on every edge of a clock pin, with no con
 write enable. The enable, address and data pins carry only their own input energy. The single-port macros have one
 clock pin (``clk``) and the register files two (``rclk`` and ``wclk``, both tied to the same clock in the wrapper).
 Every macro clock pin is on the ungated tree, so each pin costs 2.69 mW whatever the macro does, and 32.28 of the
-33.37 mW of macro power in run 25 is clock-pin power. Leakage is 0.129 mW a macro and the rest is small.
+33.37 mW of macro power in run 25 is clock-pin power. Leakage is 0.129 mW a macro (1.031 mW in all), so the
+power that depends on the enables, addresses and data at all is 0.054 mW for the eight macros.
 
 The accesses per timestep of each macro in the workload of run 25 are given below, beside the accesses that the
 schedule needs. Enabled cycles are the duty of ``ce_in`` (``ren_in`` and ``wen_in`` for the register files) times the
