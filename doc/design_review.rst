@@ -136,3 +136,146 @@ was eased. The last column names the test or run that covers the finding, and it
      - low
      - The four places are those of the interface specification, section 4.
      - bench run ``test=backpressure``; pass
+
+2 Power Recovery of Release 1.2
+===============================
+
+The power changes of release 1.2 (Design Plan, section 9, Power Recovery of Release 1.2) were reviewed before their RTL,
+from the plan, the interface specification and the RTL of release 1.1, and seven cases were worked cycle by cycle (P
+findings). Timing figures come from run 25 at SS, from its sign-off endpoint table and from ``report_checks`` on the same
+database with its extracted parasitics. The change was also tried on a copy of the RTL with the twelve wrapper gates and
+the 31 state store gates. That trial passed the ten bench runs and ``fdl_turnaround_tb`` under Verilator with a latch model
+of the gate (``lines_per_timestep`` 8, ``line_latency_cycles`` 109), and ``make xcheck`` (1,823 cycles, no unknown clock
+enable after reset). The trial is not part of the repository, and no flow stage was run on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The tree step finds the SRAM clock pins on the ``clk`` net. With every macro pin behind its wrapper gate none is
+       left there, so ``flow/cts_pre.tcl`` stops with FLW 990 and ``make signoff`` ends at the tree step. The chains of
+       ``flow/cts_post.tcl`` then join all clock pins of a macro (``rclk`` and ``wclk`` together) and are aimed at 30 ps a
+       stage with no gate in them.
+     - high
+     - The tree step takes the CLK pin of each macro gate off the clock net, found from the macro pin through the gate's
+       output net, and builds one chain per gate (two per register file) with the gate's delay in its goal. The macro
+       gates are left out of the copies by region.
+     - not yet covered; the first ``make signoff`` of release 1.2 (tree step lines FLW 989 and FLW 993)
+   * - P2
+     - The project's clock tree check faults every macro clock pin behind a clock gate, and the planted fault of its test
+       is exactly that case (``ring_ram_0`` behind ``u_ring_buffer.u_write_gate``). All twelve gated pins fail
+       ``check-clock-tree``.
+     - medium
+     - A macro clock pin may stand behind one gate only, the gate of its own wrapper, whose enable is the macro's port
+       enable. Any other gate stays a fault, so the planted case still fails.
+     - not yet covered; ``make check-clock-tree`` and ``make test-check-clock-tree`` after the change
+   * - P3
+     - ICGx1 driving a macro clock pin (25 fF in the macros' Liberty). At 23 fF the kit's SS Liberty gives 131 ps of delay
+       and a 268 ps rising edge (173 ps at TT), against 227 ps, the macros' maximum transition, and 60 ps, sign-off's
+       clock-pin slew bar at TT (run 25: 25.3 ps). The BUFx12 that drives the pin today has 30.7 ps and 32 ps. The
+       repair cannot size the gate up, because ICG cells are on the don't-use list. A later macro pin also eats the hold
+       margin at the macro inputs (86.7 ps at ``ring_ram_1`` ``wd_in[106]`` in run 25, with 232 hold buffers there already).
+     - high
+     - Each macro gate drives one BUFx12 placed at the macro pin, as the last stage of its chain, so the gate sees about
+       1.3 fF (30.2 ps for lane 0's gate in run 25). The plan then gives the gate's clock pin about 60 ps ahead of the
+       macro pin, not one gate delay.
+     - not yet covered; sign-off's clocks and slew checks on the first routed run of release 1.2
+   * - P4
+     - The rest of the plan still describes release 1.1. Section 3 says that every gate of the RTL has at least 16
+       registers behind it and lists the gated units without the state store, and section 9 joins the SRAM clock pins to
+       the register tree without a gate.
+     - low
+     - Sections 3 and 9 restated for the macro gates (one macro clock pin each) and the state store's 31 gates.
+     - not yet covered; plan revision
+   * - P5
+     - The subsection changes what "the audit below" names and lists the changes "in the order of their measured saving",
+       but no audit or saving is given, in the plan or in runs/. Run 25's power report gives the eight macros 33.4 mW of
+       88.09 mW at TT (2.69 mW for each single-port macro and 5.38 mW for each register file, almost all at the clock
+       pins), which bounds the first change only.
+     - low
+     - Each change gets its saving with the run that measured it, or is marked as an estimate.
+     - not yet covered; plan revision
+   * - P6
+     - A stage that read a macro output two cycles after its read would see X with the kit's SRAM models today. Behind a
+       closed gate the model gets no edge and holds the word, so the same fault would pass every bench run whenever the
+       held word is the right one. No stage does so now (disabled macro, below).
+     - low
+     - The state store bench and the four-state check assert that each capture enable (ring ``read_d1_q``, coefficient
+       ``capture_d1_q``, state ``read_d1_q``) follows an enable of the captured macro by exactly one cycle.
+     - not yet covered
+   * - P7
+     - The state store bench and its planted faults are written for the hold multiplexers. In the trial the bench did not
+       elaborate without the gate model, failed 18 checks with ``scan_en`` open, and passed with ``scan_en`` tied low. The
+       fault ``state_store_operand_hold.sed`` no longer changes the RTL, so ``make test-state-store`` stops at its
+       comparison.
+     - low
+     - The bench drives ``scan_en`` low and compiles the gate model, and the operand fault moves to the enable of the
+       phase c operand gate of end 0.
+     - not yet covered; ``make state-store`` and ``make test-state-store`` after the change
+
+The cases that held are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Case
+     - Outcome
+   * - Configuration access
+     - Only coefficient writes and reads reach a gated macro. The gate's enable is ``ce_in`` itself (``coef_read | grant``),
+       so it opens in the grant cycle. A read is captured in ``capture_q`` in the next cycle and answered from that
+       register with the acknowledge two cycles after the grant, so the held macro output is never used. No configuration
+       access reaches the state store or the ring and state memories.
+   * - Reset in a timestep
+     - None of the 912 gated flops has a reset value, and ``read_d1_q`` keeps its reset and no gate. ``clearing``
+       (``rst`` or ``clear_q``) opens the ring gates and the state write gates from the first cycle of the internal reset
+       to the end of the clear. The coefficient gate stays closed through it, because ``core_idle`` holds "not
+       clearing", so the coefficient memory keeps its words.
+   * - Scan
+     - ``scan_en`` forces every new gate open in ``shift``, so no chain flop stops, and the macros are clocked in
+       ``shift`` as in release 1.1. In a capture cycle each gate takes its functional enable from the loaded flops.
+   * - Disabled macro
+     - The SRAM models set ``rd_out`` unknown on an edge with ``ce_in`` low, and the register-file model holds. Behind a
+       closed gate every model holds. Each capture register is enabled by its read delayed one cycle, and no stage reads
+       a macro output later.
+   * - First timestep
+     - Every input entry is written before its first read, residues of poles 18 and 19 are selected only for a line in
+       flight, and every first ring and state read finds a cleared word. ``make xcheck`` passed on the trial.
+   * - Back-to-back lines
+     - A state memory is read and written in one cycle through its two gates, and a ring write waits only for reads of
+       its own memory. The trial's workload run passed with eight lines a timestep.
+   * - State store groups
+     - The 31 groups (12 new-state entries, 12 input entries, ``op_x`` and ``op_u`` per phase for both ends, the
+       capture register) hold 912 flops, and each has one load condition. ``read_macro_d1_q`` (2 flops) loads in every
+       cycle and needs no gate, and no register is gated that should not be.
+   * - Scan chains again
+     - ``make hold-classes`` on run 25's ECO database confirms 2,436 of its 3,842 hold buffers on scan data inputs. No
+       failing case was found for stitching after the tree, which was not run.
+
+The enables were timed as follows. Every one starts at a register, and the latest comes from the reset stage through
+``clearing``, about ten cells including buffers. In run 25 the macro clock pins arrive at 235 to 249 ps with 50 ps of
+setup.
+
+======================================  ====================================  =========  =========
+Endpoint in run 25                      Latest start                          Arrival    Slack
+======================================  ====================================  =========  =========
+``ring_ram_0`` ``ce_in``                ``u_reset.stage2_q``                  882.4 ps   277.0 ps
+``ring_ram_0`` ``ce_in``                ``u_sequencer.ring_read_q``           673.3 ps   486.1 ps
+``coef_ram`` ``ce_in``                  ``u_reset.stage2_q``                  805.8 ps   372.2 ps
+``coef_ram`` ``ce_in``                  ``u_config.state_q`` (grant)          621.5 ps   556.5 ps
+``state_ram_1`` ``wen_in``              ``u_reset.stage2_q``                  866.7 ps   288.6 ps
+``state_ram_3`` ``ren_in``              ``u_sequencer.state_read_macro_q``    704.0 ps   452.2 ps
+``new_state_q`` at its multiplexer      ``u_sequencer.state_return_slot_q``   853.1 ps   347.0 ps
+``op_u_q`` at its multiplexer           ``u_sequencer.select_state_q``        762.0 ps   427.4 ps
+======================================  ====================================  =========  =========
+
+The kit's ICGx1 needs 42 to 58 ps of setup at SS. With the macro gate one buffer ahead of the pin (P3) the worst macro
+enable keeps more than 200 ps, and about 120 ps even with the gate 150 ps ahead. A state store gate stands about 90 ps
+ahead of its flops (run 25: lane 0's gate at 186.9 ps, its flops at 277.0 ps), so the worst group enable keeps more
+than 200 ps.
