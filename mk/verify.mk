@@ -58,7 +58,7 @@ test-xcheck: xcheck-build
 # The input register file and the operand holds, driven in orders that the
 # sequencer never makes, so a stray write cannot hide behind the schedule
 STATE_STORE_DIR    ?= build/verify/state_store
-STATE_STORE_MODELS  = rtl/fdl_regfile_128x64.v models/fakeregfile_128x64.v
+STATE_STORE_MODELS  = rtl/fdl_regfile_128x64.v rtl/fdl_clock_gate.v models/fakeregfile_128x64.v tests/models/icgx1_latch.v
 STATE_STORE_FAULTS  = $(sort $(wildcard tests/cases/state_store_*.sed))
 
 .PHONY: state-store test-state-store

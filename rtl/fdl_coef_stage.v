@@ -118,6 +118,7 @@ module fdl_coef_stage (
 
   fdl_sram_256x128 coef_ram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (coef_read | grant),
     .write      (grant & cfg_coef_we),
     .address    (grant ? cfg_coef_addr : coef_address),

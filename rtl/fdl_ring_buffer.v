@@ -258,6 +258,7 @@ module fdl_ring_buffer (
 
   fdl_sram_256x256 ring_ram_0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (enable[0]),
     .write      (clearing | write_here[0]),
     .address    (address[0]),
@@ -267,6 +268,7 @@ module fdl_ring_buffer (
 
   fdl_sram_256x256 ring_ram_1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (enable[1]),
     .write      (clearing | write_here[1]),
     .address    (address[1]),
@@ -276,6 +278,7 @@ module fdl_ring_buffer (
 
   fdl_sram_256x256 ring_ram_2 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (enable[2]),
     .write      (clearing | write_here[2]),
     .address    (address[2]),

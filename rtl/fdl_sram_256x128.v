@@ -3,6 +3,7 @@
 // ---------------------------------------------------------------------------
 module fdl_sram_256x128 (
   input          clk,
+  input          scan_en,
   input          enable,
   input          write,
   input  [7:0]   address,
@@ -10,8 +11,19 @@ module fdl_sram_256x128 (
   output [127:0] read_data
 );
 
-  fakeram_256x128 u_macro (
+  // The macro's clock power does not depend on ce_in, so the clock stops
+  // in the cycles without an access
+  wire gclk;
+
+  fdl_clock_gate u_clock_gate (
     .clk     (clk),
+    .enable  (enable),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  fakeram_256x128 u_macro (
+    .clk     (gclk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

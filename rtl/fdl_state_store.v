@@ -4,6 +4,7 @@
 module fdl_state_store (
   input          clk,
   input          rst,
+  input          scan_en,
   input          clearing,
   input  [6:0]   clear_address,
 
@@ -52,11 +53,17 @@ module fdl_state_store (
     for (slot = 0; slot < 2; slot = slot + 1) begin : g_slot
       for (lane = 0; lane < 6; lane = lane + 1) begin : g_lane
         reg [23:0] new_state_q;
+        wire       gclk;
 
-        always @(posedge clk) begin
-          if (state_valid[lane] & (state_return_slot == slot)) begin
-            new_state_q <= state_data[24*lane +: 24];
-          end
+        fdl_clock_gate u_gate (
+          .clk     (clk),
+          .enable  (state_valid[lane] & (state_return_slot == slot)),
+          .scan_en (scan_en),
+          .gclk    (gclk)
+        );
+
+        always @(posedge gclk) begin
+          new_state_q <= state_data[24*lane +: 24];
         end
 
         assign new_state[6*slot+lane] = new_state_q;
@@ -89,6 +96,7 @@ module fdl_state_store (
 
   fdl_regfile_128x64 state_ram_0 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read_enable[0]),
     .read_address  (state_read_address),
     .read_data     (read_data[0]),
@@ -99,6 +107,7 @@ module fdl_state_store (
 
   fdl_regfile_128x64 state_ram_1 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read_enable[1]),
     .read_address  (state_read_address),
     .read_data     (read_data[1]),
@@ -109,6 +118,7 @@ module fdl_state_store (
 
   fdl_regfile_128x64 state_ram_2 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read_enable[2]),
     .read_address  (state_read_address),
     .read_data     (read_data[2]),
@@ -119,6 +129,7 @@ module fdl_state_store (
 
   fdl_regfile_128x64 state_ram_3 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read_enable[3]),
     .read_address  (state_read_address),
     .read_data     (read_data[3]),
@@ -131,6 +142,7 @@ module fdl_state_store (
   reg        read_d1_q;
   reg [1:0]  read_macro_d1_q;
   reg [47:0] capture_q;
+  wire       capture_gclk;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -142,9 +154,17 @@ module fdl_state_store (
 
   always @(posedge clk) begin
     read_macro_d1_q <= state_read_macro;
-    if (read_d1_q) begin
-      capture_q <= read_data[read_macro_d1_q][47:0];
-    end
+  end
+
+  fdl_clock_gate u_capture_gate (
+    .clk     (clk),
+    .enable  (read_d1_q),
+    .scan_en (scan_en),
+    .gclk    (capture_gclk)
+  );
+
+  always @(posedge capture_gclk) begin
+    capture_q <= read_data[read_macro_d1_q][47:0];
   end
 
   // ---------------------------------------------------------------------------
@@ -159,13 +179,18 @@ module fdl_state_store (
       localparam [1:0] PAIR  = input_index / 3;
       localparam [1:0] PHASE = input_index % 3;
 
-      wire       here = input_valid & ({input_group, input_end} == PAIR) & (input_phase == PHASE);
       reg [23:0] input_q;
+      wire       gclk;
 
-      always @(posedge clk) begin
-        if (here) begin
-          input_q <= input_data;
-        end
+      fdl_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (input_valid & ({input_group, input_end} == PAIR) & (input_phase == PHASE)),
+        .scan_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      always @(posedge gclk) begin
+        input_q <= input_data;
       end
 
       assign input_entry[input_index] = input_q;
@@ -179,7 +204,26 @@ module fdl_state_store (
   // pole two windows back, phase given by the column.
   genvar phase;
   genvar end_index;
+  wire [2:0] op_x_gclk;
+  wire [2:0] op_u_gclk;
+
   generate
+    for (phase = 0; phase < 3; phase = phase + 1) begin : g_operand_gate
+      fdl_clock_gate u_op_x_gate (
+        .clk     (clk),
+        .enable  (select_valid[phase]),
+        .scan_en (scan_en),
+        .gclk    (op_x_gclk[phase])
+      );
+
+      fdl_clock_gate u_op_u_gate (
+        .clk     (clk),
+        .enable  (select_valid[phase] & select_state[phase]),
+        .scan_en (scan_en),
+        .gclk    (op_u_gclk[phase])
+      );
+    end
+
     for (end_index = 0; end_index < 2; end_index = end_index + 1) begin : g_end
       for (phase = 0; phase < 3; phase = phase + 1) begin : g_phase
         wire [1:0]  column    = select_column[2*phase +: 2];
@@ -190,13 +234,12 @@ module fdl_state_store (
         reg  [23:0] op_x_q;
         reg  [23:0] op_u_q;
 
-        always @(posedge clk) begin
-          if (select_valid[phase]) begin
-            op_x_q <= select_state[phase] ? capture_q[24*end_index +: 24] : new_state[entry];
-          end
-          if (select_valid[phase] & select_state[phase]) begin
-            op_u_q <= (select_input == 2'd0) ? sample : ((select_input == 2'd1) ? group0 : group1);
-          end
+        always @(posedge op_x_gclk[phase]) begin
+          op_x_q <= select_state[phase] ? capture_q[24*end_index +: 24] : new_state[entry];
+        end
+
+        always @(posedge op_u_gclk[phase]) begin
+          op_u_q <= (select_input == 2'd0) ? sample : ((select_input == 2'd1) ? group0 : group1);
         end
 
         assign op_x[24*(3*end_index+phase) +: 24] = op_x_q;

@@ -364,6 +364,7 @@ module fdl_unit #(
   fdl_state_store u_state_store (
     .clk                 (clk),
     .rst                 (rst),
+    .scan_en             (scan_en),
     .clearing            (clearing),
     .clear_address       (clear_address[6:0]),
     .state_read          (state_read),

@@ -23,6 +23,7 @@ module state_store_tb;
   fdl_state_store dut (
     .clk                 (clk),
     .rst                 (rst),
+    .scan_en             (1'b0),
     .clearing            (1'b0),
     .clear_address       (7'd0),
     .state_read          (1'b0),
