@@ -6,7 +6,7 @@
 # is global
 global sram_clock_pins block clock_root delay_master tree_master inserted
 global arrivals spans latest window_ps
-global taps stage_ps stage_um band_floor changes blocked across_ps_um
+global taps stage_ps stage_um band_floor changes blocked across_ps_um gate_ps
 
 set block      [ord::get_db_block]
 set clock_root [[$block findBTerm clk] getNet]
@@ -208,7 +208,10 @@ utl::info FLW 994 [format "%d delay buffers of the tree builder removed, registe
 # buffers, every 60 um along the channel beside it, from the tree net whose
 # arrival leaves the chain ending early. A chain that ends late is built
 # again from an earlier net, and the balance below delays the early ones.
+# A chain into a macro's own clock gate ends at the gate, and its goal
+# allows for the gate's delay to the macro pin.
 set stage_ps  30.0
+set gate_ps   40.0
 set stage_um  60.0
 set chain_gap 15.0
 # Cost of a micron of chain across the band, in ps of early arrival
@@ -224,17 +227,61 @@ set band_floor [expr {$band_floor - [ord::microns_to_dbu 3]}]
 
 set by_macro [dict create]
 foreach pin $sram_clock_pins {
-  lassign $pin inst_name pin_name
-  dict lappend by_macro $inst_name $pin_name
+  lassign $pin macro_name inst_name pin_name
+  dict lappend by_macro $macro_name [list $inst_name $pin_name]
+}
+
+# Macro clock pins at the end of a chain, through the macro's clock gates
+proc chain_sinks {pins} {
+  global block
+  set found {}
+  foreach pin $pins {
+    lassign $pin inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {[[$inst getMaster] isBlock]} {
+      lappend found "[plain_name $inst]/$pin_name"
+      continue
+    }
+    set queue [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue net]
+      foreach sink [$net getITerms] {
+        if {![$sink isInputSignal]} {
+          continue
+        }
+        if {[[[$sink getInst] getMaster] isBlock]} {
+          lappend found "[plain_name [$sink getInst]]/[[$sink getMTerm] getName]"
+        } elseif {[output_net [$sink getInst]] ne ""} {
+          lappend queue [output_net [$sink getInst]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc chain_arrival {pins} {
+  set latest -1e9
+  foreach name [chain_sinks $pins] {
+    set latest [expr {max($latest, [get_property [get_pins $name] arrival_max_rise])}]
+  }
+  return $latest
 }
 set taps [ungated_nets $clock_root]
 
-proc build_chain {macro pin_names goal} {
-  global block taps tree_master stage_ps stage_um band_floor across_ps_um
-  set box    [[$macro findITerm [lindex $pin_names 0]] getBBox]
+proc build_chain {macro pins goal} {
+  global block taps tree_master stage_ps stage_um band_floor across_ps_um gate_ps
+  lassign [lindex $pins 0] first_name first_pin
+  set first  [$block findInst $first_name]
+  set box    [[$first findITerm $first_pin] getBBox]
   set side   [expr {[$box xMin] > ([[$macro getBBox] xMin] + [[$macro getBBox] xMax]) / 2 ? 1 : -1}]
   set end_x  [expr {[$box xMin] + $side * [ord::microns_to_dbu 2]}]
   set end_y  [$box yMin]
+  set extra  0.0
+  if {$first ne $macro} {
+    set end_x [$box xMin]
+    set extra $gate_ps
+  }
 
   # Tap whose chain ends nearest the goal, counting one stage per 60 um,
   # and whose leg across the band below the macros is short. That band
@@ -251,7 +298,7 @@ proc build_chain {macro pin_names goal} {
     set across [ord::dbu_to_microns [expr {abs($end_x - $x)}]]
     set length [expr {abs($y - $band_floor) + abs($end_x - $x) + abs($end_y - $band_floor)}]
     set stages [expr {1 + int(ceil([ord::dbu_to_microns $length] / $stage_um))}]
-    set error  [expr {$arrival + $stages * $stage_ps - $goal}]
+    set error  [expr {$arrival + $stages * $stage_ps + $extra - $goal}]
     set cost   [expr {($error > 0 ? 4.0 * $error : -$error) + $across_ps_um * $across}]
     if {$cost < $best_cost} {
       set best      [list $net $x $y $stages $across $error]
@@ -271,10 +318,11 @@ proc build_chain {macro pin_names goal} {
 
   set chain_net [odb::dbNet_create $block "sram_clock_[plain_name $macro]_net_$stages"]
   $chain_net setSigType CLOCK
-  foreach name $pin_names {
-    set pin [$macro findITerm $name]
-    $pin disconnect
-    $pin connect $chain_net
+  foreach pin $pins {
+    lassign $pin inst_name pin_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    $iterm disconnect
+    $iterm connect $chain_net
   }
   set cells {}
   for {set k $stages} {$k >= 1} {incr k -1} {
@@ -311,12 +359,14 @@ proc build_chain {macro pin_names goal} {
   return $cells
 }
 
-proc remove_chain {macro pin_names cells} {
+proc remove_chain {macro pins cells} {
+  global block
   set tap [[[lindex $cells end] findITerm A] getNet]
-  foreach name $pin_names {
-    set pin [$macro findITerm $name]
-    $pin disconnect
-    $pin connect $tap
+  foreach pin $pins {
+    lassign $pin inst_name pin_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    $iterm disconnect
+    $iterm connect $tap
   }
   foreach cell $cells {
     set below [output_net $cell]
@@ -329,21 +379,21 @@ proc remove_chain {macro pin_names cells} {
 
 set chains [dict create]
 set goals  [dict create]
-dict for {inst_name pin_names} $by_macro {
+dict for {inst_name pins} $by_macro {
   dict set goals  $inst_name [expr {$latest - $chain_gap}]
-  dict set chains $inst_name [build_chain [$block findInst $inst_name] $pin_names [dict get $goals $inst_name]]
+  dict set chains $inst_name [build_chain [$block findInst $inst_name] $pins [dict get $goals $inst_name]]
 }
 for {set attempt 0} {$attempt < 3} {incr attempt} {
   detailed_placement
   estimate_parasitics -placement
   set late 0
-  dict for {inst_name pin_names} $by_macro {
+  dict for {inst_name pins} $by_macro {
     set macro   [$block findInst $inst_name]
-    set arrival [get_property [get_pins "[plain_name $macro]/[lindex $pin_names 0]"] arrival_max_rise]
+    set arrival [chain_arrival $pins]
     if {$arrival > $latest} {
-      remove_chain $macro $pin_names [dict get $chains $inst_name]
+      remove_chain $macro $pins [dict get $chains $inst_name]
       dict set goals  $inst_name [expr {[dict get $goals $inst_name] - ($arrival - $latest) - $chain_gap}]
-      dict set chains $inst_name [build_chain $macro $pin_names [dict get $goals $inst_name]]
+      dict set chains $inst_name [build_chain $macro $pins [dict get $goals $inst_name]]
       incr late
     }
   }

@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 # Hooks are sourced inside a procedure
-global sram_clock_pins gate_span_um gate_sinks group_minimum
+global sram_clock_pins gate_span_um gate_sinks group_minimum drive_master
 
 # The clock wires are estimated as M5, where the platform's single clock
 # wire estimate is over twice the real resistance. The router is not held
@@ -20,20 +20,81 @@ set block [ord::get_db_block]
 # ---------------------------------------------------------------------------
 # The tree builder would give the SRAMs a tree of their own, clocked well
 # ahead of the flops. Their clock pins leave the clock net here and join
-# the register tree once it is built.
+# the register tree once it is built. A macro clock pin behind its own
+# clock gate leaves the tree with the gate's clock pin, and the gate is
+# placed beside the macro pin first, so that the chain ends there. Each
+# entry is the macro, the cell and the pin that the chain will drive.
 set clock_net [[$block findBTerm clk] getNet]
 set sram_clock_pins {}
+set macro_gates     {}
+set edge_gap        [ord::microns_to_dbu 2.5]
+set drive_master    [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+if {$drive_master eq "NULL"} {
+  utl::error FLW 983 "No master $::env(CTS_BUF_LIST) for the macro clock drivers."
+}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
-    lappend sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
+    lappend sram_clock_pins [list [$inst getName] [$inst getName] [[$iterm getMTerm] getName]]
     $iterm disconnect
+    continue
   }
+  if {[[$iterm getMTerm] getName] ne "CLK" || [[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} {
+    continue
+  }
+  set macro_pins {}
+  foreach sink [$gated_net getITerms] {
+    if {[$sink isInputSignal] && [[[$sink getInst] getMaster] isBlock]} {
+      lappend macro_pins $sink
+    }
+  }
+  if {[llength $macro_pins] == 0} {
+    continue
+  }
+  if {[llength $macro_pins] != [llength [$gated_net getITerms]] - 1} {
+    utl::error FLW 984 "Clock gate [$inst getName] drives a macro and other cells."
+  }
+
+  # Beside the macro's pin edge, level with the clock pin
+  set pin   [lindex $macro_pins 0]
+  set macro [$pin getInst]
+  set box   [$pin getBBox]
+  set outer [$macro getBBox]
+  if {[$box xMin] > ([$outer xMin] + [$outer xMax]) / 2} {
+    set x [expr {[$outer xMax] + $edge_gap}]
+  } else {
+    set x [expr {[$outer xMin] - $edge_gap - [[$inst getMaster] getWidth]}]
+  }
+  $inst setLocation $x [$box yMin]
+  $inst setPlacementStatus PLACED
+
+  # ICGx1 takes about 130 ps into a macro clock pin at SS, with a 270 ps
+  # edge, and repair may not resize it. A tree buffer beside it drives the
+  # pins instead.
+  set drive     [odb::dbInst_create $block $drive_master "sram_clock_[$inst getName]_drive"]
+  set drive_net [odb::dbNet_create $block "sram_clock_[$inst getName]_drive_net"]
+  $drive_net setSigType CLOCK
+  $gated_net setSigType CLOCK
+  [$drive findITerm A] connect $gated_net
+  [$drive findITerm Y] connect $drive_net
+  foreach sink $macro_pins {
+    $sink disconnect
+    $sink connect $drive_net
+  }
+  $drive setLocation $x [$box yMin]
+  $drive setPlacementStatus PLACED
+  lappend sram_clock_pins [list [$macro getName] [$inst getName] CLK]
+  lappend macro_gates $inst
+  $iterm disconnect
 }
 if {[llength $sram_clock_pins] == 0} {
   utl::error FLW 990 "No SRAM clock pins on [$clock_net getName]."
 }
-utl::info FLW 991 "[llength $sram_clock_pins] SRAM clock pins taken off the tree."
+utl::info FLW 991 "[llength $sram_clock_pins] SRAM clock pins taken off the tree, [llength $macro_gates] of them behind a gate."
 
 # ---------------------------------------------------------------------------
 # Clock gates by region
@@ -105,7 +166,7 @@ proc place_at_centre {inst group} {
 
 set gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm GCLK] ne "NULL" && $inst ni $macro_gates} {
     lappend gates $inst
   }
 }

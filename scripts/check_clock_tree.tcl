@@ -78,6 +78,7 @@ set sinks   [dict create]
 set buffers 0
 set gates   0
 set queue   [list [list [$clock_port getNet] {}]]
+set gate_insts [dict create]
 while {[llength $queue] > 0} {
   set queue [lassign $queue item]
   lassign $item net path_gates
@@ -113,6 +114,7 @@ while {[llength $queue] > 0} {
           continue
         }
         incr gates
+        dict set gate_insts [string map {\\ {}} [$inst getName]] $inst
         lappend queue [list [[$inst findITerm GCLK] getNet] \
                          [concat $path_gates [list [string map {\\ {}} [$inst getName]]]]]
       }
@@ -136,12 +138,40 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# A macro clock pin may stand behind one gate of its own, which clocks
+# nothing but that macro, through buffers
+proc own_gate {name gate} {
+  global gate_insts
+  set macro [lindex [split $name /] 0]
+  set queue [list [[[dict get $gate_insts $gate] findITerm GCLK] getNet]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[cell_kind [$inst getMaster]] eq "buffer"} {
+        foreach term [$inst getITerms] {
+          if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+            lappend queue [$term getNet]
+          }
+        }
+      } elseif {[string map {\\ {}} [$inst getName]] ne $macro} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 dict for {name sink} $sinks {
   lassign $sink kind path_gates
   if {$kind eq "macro"} {
     incr macro_pins
-    if {[llength $path_gates] > 0} {
-      fault "macro clock $name is behind the clock gate [lindex $path_gates end]"
+    if {[llength $path_gates] > 1 || ([llength $path_gates] == 1 && ![own_gate $name [lindex $path_gates 0]])} {
+      fault "macro clock $name is behind the clock gate [lindex $path_gates end], which also clocks other cells"
     }
   }
 }
