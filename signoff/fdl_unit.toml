@@ -85,6 +85,13 @@ top      = "fdl_turnaround_tb"
 files    = ["tb/fdl_model.sv", "tb/fdl_stimulus.sv", "tests/fdl_turnaround_tb.sv"]
 plusargs = ["+test=turnaround"]
 
+# The workload run at two further seeds, so that the mutant and coverage
+# checks also see other sample, coefficient and broadcast data at full load
+[[extra_bench]]
+top      = "fdl_unit_tb"
+files    = ["tb/fdl_model.sv", "tb/fdl_stimulus.sv", "tb/fdl_unit_tb.sv"]
+plusargs = ["+test=workload +seed=2", "+test=workload +seed=3"]
+
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
@@ -99,16 +106,18 @@ committed = "views/fdl_unit_*.lib"
 built     = "$build/views/fdl_unit_*.lib"
 
 # ---------------------------------------------------------------------------
-# Targets of release 1.1
+# Targets of release 1.2
 # ---------------------------------------------------------------------------
-# Area and power recovered in the frozen outline. Release 1.0 (run 19) has
-# 75,886 placed cells and 91.44 mW for the workload at TT. The setup slack of
-# every port group, at least 30 ps at SS, is the own check make
-# check-port-slack, since sign-off gives no figure for it.
+# Power recovered in the frozen outline with the same function. Release 1.1
+# (run 25) has 64,184 placed cells and 88.09 mW for the workload at TT. The
+# hold buffers in front of scan data inputs (at most 600, 2,436 in run 25)
+# are the own check make check-scan-hold, and the setup slack of every port
+# group (at least 30 ps at SS) is make check-port-slack, since sign-off
+# gives no figure for either.
 [[goal]]
 figure = "placed_cells"
-max    = 66000
+max    = 62000
 
 [[goal]]
 figure = "power_mw"
-max    = 89.0
+max    = 85.0
