@@ -75,6 +75,8 @@ Run    Commit    Stage reached                               WNS      TNS      H
 26     057133d   clean ``make signoff`` at release 1.1's     +12.6    0        +4.8    0         0       64,184  20,183
                  views: SIGNOFF PASS, every database equal
                  to run 25's
+27     5d19f5c   RTL testbench, ten runs at seeds 2 to 11,   n/a      n/a      n/a     n/a       n/a     n/a     n/a
+                 ``make seeds``: 100 of 100 pass
 =====  ========  ==========================================  =======  =======  ======  ========  ======  ======  =========
 
 Records:
@@ -112,3 +114,4 @@ Records:
 - ``25_release_signoff.rst``: the release 1.1 run; the QN pair step pairs with the RTL, and the handshake outputs meet the
   port-group bar.
 - ``26_release_repeat.rst``: release 1.1 repeated from a clean clone at a commit with its views; SIGNOFF PASS.
+- ``27_seeds.rst``: the ten runs of the locked testbench at seeds 2 to 11.
