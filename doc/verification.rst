@@ -104,6 +104,9 @@ response that leaves the configuration unit without waiting for queue room fails
 is lost), and an output stage that drops the saturation after rounding fails ``+test=extremes`` (``0x800000`` seen for
 ``0x7FFFFF``). Both faults were planted in a scratch copy of the RTL only.
 
+The workload run at seeds 2 and 3 is also an extra bench of the sign-off configuration, so the mutant and coverage checks
+see other sample, coefficient and broadcast data at full load as well.
+
 A second bench, ``tests/fdl_turnaround_tb.sv``, drives the same ports with the same model and stimulus packages. It is an
 extra bench of the sign-off configuration, so it runs in the mutant and coverage checks but not in the bench check. It
 offers the first beat of each timestep a set number of cycles after the last sample beat before it, so that the next
