@@ -298,6 +298,85 @@ Fault (``tests/cases/``)            Change                                      
                                                                                                     residue select
 ==================================  ==============================================================  =====================
 
+4.2 Clock Gate Bench
+--------------------
+
+``tests/fdl_gating_tb.sv`` checks the clock gates of release 1.2 (Design Plan, section 9.8) at the macro pins and at the
+clock gate cells inside ``fdl_unit``. Its probes are bound to the three macro models and to ``ICGx1_ASAP7_75t_L``, and
+each finds its macro or gate from its own instance path, so the bench builds both on the RTL and on the flattened design
+of the mutant check, in which only those instances keep their names. It uses the model and stimulus packages of the main
+testbench and checks every history beat and read response against the model.
+
+After the power-up reset the bench writes the coefficients and registers of all eight lines, sends four timesteps of all
+eight lines 1,000 cycles apart and reads two coefficient words. A three-cycle reset falls 10 to 60 cycles after the 27th
+line, in the fourth timestep with lines in flight. After the clear the registers and ``ACTIVE`` are written again, two
+more timesteps follow, and two more coefficient words are read. The first two checks below are made at every edge from
+cycle 8 until ``scan_en`` rises, and the third in a window of eight cycles with ``scan_en`` high after the run.
+
+=================  ===================================================================================================
+Check              Rule
+=================  ===================================================================================================
+macro clocks       the clock pin of each macro (``clk``, or ``rclk`` and ``wclk`` of a register file) rises at an edge
+                   of ``clk`` exactly when its port enable (``ce_in``, ``ren_in``, ``wen_in``) is high at that edge,
+                   and at no other time
+read capture       the clock of the capture register of the ring buffer, the coefficient stage and the state store
+                   rises at an edge exactly when one of its macros was read at the edge before. A read is ``ce_in``
+                   high with ``we_in`` low, or ``ren_in`` high, and at most one macro of a group is read at an edge.
+scan               every clock gate cell of the design passes each of the eight edges, and each of the 12 macro
+                   clock pins rises at each of them
+=================  ===================================================================================================
+
+The capture rule is the one of the Design Plan, sections 6 and 9.8: every read is captured in the cycle after it, and
+nothing reads a macro output later. Behind a closed gate the macro models hold their last word instead of going unknown,
+so a stage that read them later would pass the other benches whenever the held word is the right one (Yellowtail-FDL
+Design Review, section 2, finding P6). The RTL marks a read by a register one cycle behind it, which enables the capture
+register's clock gate: ``read_d1_q`` in the ring buffer and the state store, and ``capture_d1_q`` in the coefficient
+stage, which also covers configuration reads. A read at an edge where the internal reset acts (``rst_n`` low two edges
+before, Interface Specification, section 6) may go uncaptured, because the reset clears the marking register and drops
+the line in flight. The run needs that exception once, for a state read at edge 4923, where the mid-run reset acts.
+
+``make gating`` builds the bench with Verilator as ``make seeds`` builds the main bench and runs it once. The result on
+the RTL of ``1af7123`` is given below.
+
+==========================  ===================================================================================
+Figure                      Result
+==========================  ===================================================================================
+cycles                      6,931, of which 6,912 judged, 6 timesteps, 43 lines
+checked at the ports        84 history beats and 6 read responses
+enabled clock edges         ring 662, 661 and 609, coefficient 1,472, state read 660, 660, 637 and 600, state
+                            write 1,179, 1,179, 1,148 and 1,119
+captures                    ring 344, coefficient 1,240, state 2,556
+scan window                 134 clock gates and 12 macro pins open at all 8 edges
+time                        7 s for the build and the run, 0.08 s of which is simulation
+==========================  ===================================================================================
+
+``make test-gating`` applies each fault below to a copy of one RTL file under ``build/`` and requires the bench to fail
+with the message of its own check. The four builds and runs take 38 s.
+
+=================================  ===============================================  ===========================================
+Fault (``tests/cases/``)           Change                                           Failure
+=================================  ===============================================  ===========================================
+``gating_open_ring_gate.sed``      gate enable of the ring wrapper tied high        ``ring_ram_0 clk rose 1 times at an edge
+                                                                                    with ce_in 0``, cycle 268
+``gating_closed_coef_gate.sed``    gate enable of the coefficient wrapper tied low  ``coef_ram clk rose 0 times at an edge
+                                                                                    with ce_in 1``, cycle 272
+``gating_late_ring_capture.sed``   ring capture gate enabled by ``read_d2_q``       ``read at edge 1732 not captured by
+                                                                                    u_ring_buffer.capture_q``, cycle 1733
+``gating_write_gate_no_scan.sed``  test enable of the register files' write gate    the write gate of ``state_ram_0`` passed
+                                   tied low                                         0 of 8 edges with ``scan_en`` high
+=================================  ===============================================  ===========================================
+
+The bench was also run as an extra bench (``+test=gating``) of a copy of the sign-off configuration. ``signoff run`` with
+``--only coverage`` passed in 40 s, and with ``--only mutants`` it passed in 141 s (all draw 28 of 30 caught with 4 proved
+equal, control draw 20 of 20), with the bench built on the flattened design and passing with no mutant. In that draw the
+bench alone caught two mutants. ``ce_in`` of ``coef_ram`` stuck at 1 at the macro pin fails in cycle 8 (``coef_ram clk
+rose 0 times at an edge with ce_in 1``). The clock of ``u_sample_buffer.u_next_gate`` inverted at the gate fails in the scan
+window (7 of 8 edges), because that gate takes ``scan_en`` half a cycle late.
+
+The bench checks neither the data that a capture register takes nor that it holds between loads, because the flattened
+design keeps no register names. It runs on the RTL with the latch model of ICGx1 at one seed, and it does not check
+``scan_out``.
+
 5 Known Misses
 ==============
 
