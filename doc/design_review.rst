@@ -164,9 +164,10 @@ enable after reset). The trial is not part of the repository, and no flow stage 
        stage with no gate in them.
      - high
      - The tree step takes the CLK pin of each macro gate off the clock net, found from the macro pin through the gate's
-       output net, and builds one chain per gate (two per register file) with the gate's delay in its goal. The macro
-       gates are left out of the copies by region.
-     - not yet covered; the first ``make signoff`` of release 1.2 (tree step lines FLW 989 and FLW 993)
+       output net, and builds one chain per macro into its gates (both gates of a register file) with 40 ps for the gate
+       and its driver in the goal. The macro gates are left out of the copies by region.
+     - run 28, tree step: 12 macro pins taken off behind their gates (FLW 991), eight chains, macro pins 283.8 to
+       296.1 ps against registers 271.3 to 297.0 ps at the tree step; pass
    * - P2
      - The project's clock tree check faults every macro clock pin behind a clock gate, and the planted fault of its test
        is exactly that case (``ring_ram_0`` behind ``u_ring_buffer.u_write_gate``). All twelve gated pins fail
@@ -174,7 +175,8 @@ enable after reset). The trial is not part of the repository, and no flow stage 
      - medium
      - A macro clock pin may stand behind one gate only, the gate of its own wrapper, whose enable is the macro's port
        enable. Any other gate stays a fault, so the planted case still fails.
-     - not yet covered; ``make check-clock-tree`` and ``make test-check-clock-tree`` after the change
+     - ``make check-clock-tree`` on the tree database of release 1.2's RTL (skew 25.7 ps, latest 297.0 ps) and
+       ``make test-check-clock-tree``; run 28
    * - P3
      - ICGx1 driving a macro clock pin (25 fF in the macros' Liberty). At 23 fF the kit's SS Liberty gives 131 ps of delay
        and a 268 ps rising edge (173 ps at TT), against 227 ps, the macros' maximum transition, and 60 ps, sign-off's
@@ -182,17 +184,17 @@ enable after reset). The trial is not part of the repository, and no flow stage 
        repair cannot size the gate up, because ICG cells are on the don't-use list. A later macro pin also eats the hold
        margin at the macro inputs (86.7 ps at ``ring_ram_1`` ``wd_in[106]`` in run 25, with 232 hold buffers there already).
      - high
-     - Each macro gate drives one BUFx12 placed at the macro pin, as the last stage of its chain, so the gate sees about
-       1.3 fF (30.2 ps for lane 0's gate in run 25). The plan then gives the gate's clock pin about 60 ps ahead of the
-       macro pin, not one gate delay.
-     - not yet covered; sign-off's clocks and slew checks on the first routed run of release 1.2
+     - The tree step places a BUFx12 beside each macro gate to drive the macro pins, so the gate sees one buffer input.
+       The plan gives the gate's clock pin about 40 ps ahead of the macro pin. Without the buffer the gate took 148 ps
+       at SS at the tree step.
+     - sign-off's clocks and slew checks on run 28
    * - P4
      - The rest of the plan still describes release 1.1. Section 3 says that every gate of the RTL has at least 16
        registers behind it and lists the gated units without the state store, and section 9 joins the SRAM clock pins to
        the register tree without a gate.
      - low
      - Sections 3 and 9 restated for the macro gates (one macro clock pin each) and the state store's 31 gates.
-     - not yet covered; plan revision
+     - plan sections 3 and 9 revised
    * - P5
      - The subsection changes what "the audit below" names and lists the changes "in the order of their measured saving",
        but no audit or saving is given, in the plan or in runs/. Run 25's power report gives the eight macros 33.4 mW of
@@ -200,24 +202,26 @@ enable after reset). The trial is not part of the repository, and no flow stage 
        pins), which bounds the first change only.
      - low
      - Each change gets its saving with the run that measured it, or is marked as an estimate.
-     - not yet covered; plan revision
+     - plan sections 9.1 to 9.8 (audit of run 25 by ``make power-audit``)
    * - P6
      - A stage that read a macro output two cycles after its read would see X with the kit's SRAM models today. Behind a
        closed gate the model gets no edge and holds the word, so the same fault would pass every bench run whenever the
        held word is the right one. No stage does so now (disabled macro, below).
      - low
-     - The state store bench and the four-state check assert that each capture enable (ring ``read_d1_q``, coefficient
-       ``capture_d1_q``, state ``read_d1_q``) follows an enable of the captured macro by exactly one cycle.
-     - not yet covered
+     - An extra bench asserts that each capture register's clock rises exactly one cycle after a read of its macros
+       (ring, coefficient and state captures), and that each macro clock pin rises exactly at the edges with its port
+       enable high.
+     - extra bench ``fdl_gating_tb`` (``make gating``); ``make test-gating`` fails it on a capture one cycle late, a gate
+       held open and a gate held closed; pass
    * - P7
      - The state store bench and its planted faults are written for the hold multiplexers. In the trial the bench did not
        elaborate without the gate model, failed 18 checks with ``scan_en`` open, and passed with ``scan_en`` tied low. The
        fault ``state_store_operand_hold.sed`` no longer changes the RTL, so ``make test-state-store`` stops at its
        comparison.
      - low
-     - The bench drives ``scan_en`` low and compiles the gate model, and the operand fault moves to the enable of the
-       phase c operand gate of end 0.
-     - not yet covered; ``make state-store`` and ``make test-state-store`` after the change
+     - The bench drives ``scan_en`` low and compiles a latch model of the gate, and the operand fault moves to the enable
+       of the phase c operand gate, which serves both ends.
+     - ``make state-store`` and ``make test-state-store``; pass
 
 The cases that held are listed below.
 

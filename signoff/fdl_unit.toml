@@ -92,6 +92,13 @@ top      = "fdl_unit_tb"
 files    = ["tb/fdl_model.sv", "tb/fdl_stimulus.sv", "tb/fdl_unit_tb.sv"]
 plusargs = ["+test=workload +seed=2", "+test=workload +seed=3"]
 
+# Macro clock pins against their port enables, read captures one cycle after
+# their reads, and every gate open while scan_en is high
+[[extra_bench]]
+top      = "fdl_gating_tb"
+files    = ["tb/fdl_model.sv", "tb/fdl_stimulus.sv", "tests/fdl_gating_tb.sv"]
+plusargs = ["+test=gating"]
+
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
