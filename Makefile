@@ -29,7 +29,8 @@ RESULTS = $(BUILD)/results/asap7/fdl_unit/base
 PLACED  = $(RESULTS)/3_place.odb
 CHECKS  = $(BUILD)/checks
 
-.PHONY: synth floorplan place cts route final picture layout-picture bumps count-cells hold-classes power-units pin-table ir-picture
+.PHONY: synth floorplan place cts route final picture layout-picture bumps count-cells hold-classes scan-hops power-units
+.PHONY: pin-table ir-picture
 .PHONY: ci-flow check-floorplan test-check-floorplan test-flow-checks signoff
 
 # ---------------------------------------------------------------------------
@@ -82,6 +83,20 @@ power-units:
 HOLD_ODB ?= $(RESULTS)/6_final.odb
 hold-classes:
 	IN_ODB=$(HOLD_ODB) openroad -no_init -threads 1 -exit scripts/hold_classes.tcl
+
+# Hold of every scan hop at FF, one line a hop: clock relation of the two
+# flops, skew after reconvergence credit, hold time, clock-to-QN and the delay
+# the hop needs beyond clock-to-QN. Parasitics come from the SPEF beside the
+# database where there is one, else from placement.
+HOPS_ODB   ?= $(HOLD_ODB)
+HOPS_SDC   ?= $(basename $(HOPS_ODB)).sdc
+HOPS_SPEF  ?= $(wildcard $(basename $(HOPS_ODB)).spef)
+HOPS_TABLE ?= $(CHECKS)/scan_hops.tsv
+scan-hops:
+	mkdir -p $(dir $(HOPS_TABLE))
+	HOPS_ODB=$(HOPS_ODB) HOPS_SDC=$(HOPS_SDC) HOPS_SPEF=$(HOPS_SPEF) HOPS_TABLE=$(HOPS_TABLE) \
+	  HOPS_MARGIN_PS=$$(sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/config.mk) \
+	  openroad -no_init -threads 4 -exit scripts/scan_hops.tcl
 
 # Pin summary of the integration notes, from the pin order
 pin-table:

@@ -495,6 +495,7 @@ set earliest [expr {min($low, $sram_low)}]
 set latest   [expr {max($high, $sram_high)}]
 utl::info FLW 997 [format "Balance: %d delay cells and %d LVT twins in %d rounds, %d tree cells held, sinks %.1f to %.1f ps." \
                      [dict get $total add_delay_cell] [dict get $total slower_twin] $rounds $held $earliest $latest]
+source flow/scan_restitch.tcl
 
 # ---------------------------------------------------------------------------
 # Timing repair

@@ -16,12 +16,14 @@ KIT_LIB_DIR   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 run_logged = $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
 
 .PHONY: check-layout test-layout-checks
-.PHONY: check-scan-shift check-slices check-slvt check-clock-tree check-port-slack port-paths-ff test-check-port-slack
-.PHONY: test-check-scan-shift test-check-slices test-check-slvt test-check-clock-tree
+.PHONY: check-scan-shift check-scan-hold check-slices check-slvt check-clock-tree check-port-slack port-paths-ff
+.PHONY: test-check-scan-shift test-check-scan-hold test-check-slices test-check-slvt test-check-clock-tree
+.PHONY: test-check-port-slack
 
-check-layout: check-scan-shift check-slices check-slvt check-clock-tree check-port-slack port-paths-ff
+check-layout: check-scan-shift check-scan-hold check-slices check-slvt check-clock-tree check-port-slack port-paths-ff
 
-test-layout-checks: test-check-scan-shift test-check-slices test-check-slvt test-check-clock-tree test-check-port-slack
+test-layout-checks: test-check-scan-shift test-check-scan-hold test-check-slices test-check-slvt test-check-clock-tree \
+                    test-check-port-slack
 
 # ---------------------------------------------------------------------------
 # Scan shift
@@ -82,6 +84,47 @@ test-check-scan-shift:
 	grep -E '^Chain [0-9]: .*FAIL$$' $(SCAN_TEST_DIR)/gate_enable.log
 	grep -E '^FAIL chain [0-9]: net .* reaches 0 scan inputs' $(SCAN_TEST_DIR)/open_link.log
 	@echo "test-check-scan-shift: both bad inputs failed as they must"
+
+# ---------------------------------------------------------------------------
+# Hold buffers on scan hops
+# ---------------------------------------------------------------------------
+# Hold buffers in front of scan data inputs switch with the data of the flop
+# before them in functional mode. The chains follow the clock tree, so at
+# most SCAN_HOLD_MAX of them are allowed, counted by scripts/hold_classes.tcl.
+SCAN_HOLD_ODB ?= $(LAYOUT_ODB)
+SCAN_HOLD_DIR ?= $(CHECK_DIR)
+SCAN_HOLD_MAX  = 600
+
+check-scan-hold:
+	@test -f $(SCAN_HOLD_ODB) || { echo "FAIL no database $(SCAN_HOLD_ODB)"; false; }
+	mkdir -p $(SCAN_HOLD_DIR)
+	IN_ODB=$(SCAN_HOLD_ODB) openroad -no_init -threads 1 -exit scripts/hold_classes.tcl \
+	  > $(SCAN_HOLD_DIR)/hold_classes.log 2>&1 || { cat $(SCAN_HOLD_DIR)/hold_classes.log; false; }
+	$(PYTHON_EXE) scripts/check_scan_hold.py $(SCAN_HOLD_DIR)/hold_classes.log $(SCAN_HOLD_MAX)
+
+# Planted hold buffers over the limit, a table without the scan row and a
+# row whose count is not a number must each fail
+SCAN_HOLD_TEST_DIR = $(CHECK_DIR)/test-scan-hold
+
+test-check-scan-hold:
+	rm -rf $(SCAN_HOLD_TEST_DIR)
+	mkdir -p $(SCAN_HOLD_TEST_DIR)
+	IN_ODB=$(SCAN_HOLD_ODB) OUT_ODB=$(SCAN_HOLD_TEST_DIR)/planted.odb HOLD_COUNT=601 \
+	  openroad -no_init -threads 1 -exit tests/cases/scan_hold_buffers.tcl > $(SCAN_HOLD_TEST_DIR)/edit.log 2>&1
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan-hold \
+	  SCAN_HOLD_ODB=$(SCAN_HOLD_TEST_DIR)/planted.odb SCAN_HOLD_DIR=$(SCAN_HOLD_TEST_DIR) \
+	  > $(SCAN_HOLD_TEST_DIR)/planted.log 2>&1
+	grep -E '^FAIL [0-9]+ of [0-9]+ hold buffers are in front of scan data inputs, the limit is 600$$' \
+	  $(SCAN_HOLD_TEST_DIR)/planted.log
+	grep -v '^scan data inputs ' $(SCAN_HOLD_TEST_DIR)/hold_classes.log > $(SCAN_HOLD_TEST_DIR)/no_row.log
+	! $(PYTHON_EXE) scripts/check_scan_hold.py $(SCAN_HOLD_TEST_DIR)/no_row.log $(SCAN_HOLD_MAX) \
+	  > $(SCAN_HOLD_TEST_DIR)/no_row.out
+	grep -E '^FAIL the class rows sum to|^FAIL the hold class table has no row' $(SCAN_HOLD_TEST_DIR)/no_row.out
+	sed 's/^\(scan data inputs  *\)[0-9]/\1x/' $(SCAN_HOLD_TEST_DIR)/hold_classes.log > $(SCAN_HOLD_TEST_DIR)/unparsed.log
+	! $(PYTHON_EXE) scripts/check_scan_hold.py $(SCAN_HOLD_TEST_DIR)/unparsed.log $(SCAN_HOLD_MAX) \
+	  > $(SCAN_HOLD_TEST_DIR)/unparsed.out
+	grep -F "FAIL unparsed line in the hold class table: 'scan data inputs" $(SCAN_HOLD_TEST_DIR)/unparsed.out
+	@echo "test-check-scan-hold: the three bad inputs failed as they must"
 
 # ---------------------------------------------------------------------------
 # Slice columns

@@ -90,9 +90,13 @@ if {$total == 0} {
   exit 1
 }
 
+# Every class has its row, also when no buffer delays it
+set class_names [lsort -unique [concat [dict keys $buffers] \
+                  {"SRAM inputs" "clock gate and other register pins" "logic inputs" "output ports"
+                   "register data inputs" "scan data inputs" "scan enables" "several classes"}]]
 puts [format "%-36s %8s %8s %8s" class buffers chains "a chain"]
-foreach class [lsort [dict keys $buffers]] {
-  set count [dict get $buffers $class]
+foreach class $class_names {
+  set count [expr {[dict exists $buffers $class] ? [dict get $buffers $class] : 0}]
   set chain [expr {[dict exists $chains $class] ? [dict get $chains $class] : 0}]
   set mean  [expr {$chain > 0 ? double($count) / $chain : 0.0}]
   puts [format "%-36s %8d %8d %8.2f" $class $count $chain $mean]
