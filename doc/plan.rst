@@ -392,8 +392,16 @@ The clock enters at the south edge centre. The tree is built by the flow's tree 
 layer, and the SRAM clock pins are joined to the register tree after it is built. The targets are 30 ps of skew and 300 ps of
 insertion delay at SS, and registers on port paths within 30 ps of the mean arrival.
 
-The design has eight scan chains of about equal length, stitched by location after global placement. ASAP7 scan flops have
-only QN, so the chains invert and the scan test accounts for it. Standard cells use LVT first (flops and logic), with SLVT
+The design has eight scan chains of about equal length. They are stitched by location after global placement, so that
+placement and its checks see whole chains, and stitched again in the tree step after the balance and before timing repair
+(``flow/scan_restitch.tcl``). A hop between flops on two clock nets must cover the skew between them and the derate of
+their clock paths below the common point, about 16% of that delay at FF after reconvergence credit, which a hop within
+one net does not carry. The second stitch therefore follows the tree: a chain leaves a clock net only once all its flops
+are stitched, subtrees of up to 150 flops stay whole, and within a net the chain enters at the flop whose clock arrives
+first and leaves at the one whose QN switches last. The subtrees are laid into eight strips from west to east, each chain
+climbs the west half of its strip and comes down the east half, and its last flop is not a port register. The final
+database may hold at most 600 hold buffers in front of scan data inputs (``make check-scan-hold``, run 27). ASAP7 scan
+flops have only QN, so the chains invert and the scan test accounts for it. Standard cells use LVT first (flops and logic), with SLVT
 allowed up to 32% of the cell count. The threshold-voltage ECO round on the routed database (``flow/eco_vt.tcl``) then
 gives cells on hold paths their RVT twins and drivers of nets near the slew limit their SLVT twins; twins share outline
 and pins, so no wire changes (run 16).

@@ -75,6 +75,9 @@ Run    Commit    Stage reached                               WNS      TNS      H
 26     057133d   clean ``make signoff`` at release 1.1's     +12.6    0        +4.8    0         0       64,184  20,183
                  views: SIGNOFF PASS, every database equal
                  to run 25's
+27     87ebb30   scan chains stitched along the clock tree:  +0.4     0        +10.0   0         n/a     61,728  19,934
+                 tree step and global route from run 25's
+                 placement (scratch)
 =====  ========  ==========================================  =======  =======  ======  ========  ======  ======  =========
 
 Records:
@@ -112,3 +115,5 @@ Records:
 - ``25_release_signoff.rst``: the release 1.1 run; the QN pair step pairs with the RTL, and the handshake outputs meet the
   port-group bar.
 - ``26_release_repeat.rst``: release 1.1 repeated from a clean clone at a commit with its views; SIGNOFF PASS.
+- ``27_scan_restitch.rst``: why the scan hops of release 1.1 need hold buffers, and the chains stitched again along the
+  clock tree, judged at the tree step and global route.
