@@ -166,7 +166,7 @@ enable after reset). The trial is not part of the repository, and no flow stage 
      - The tree step takes the CLK pin of each macro gate off the clock net, found from the macro pin through the gate's
        output net, and builds one chain per macro into its gates (both gates of a register file) with 40 ps for the gate
        and its driver in the goal. The macro gates are left out of the copies by region.
-     - run 28, tree step: 12 macro pins taken off behind their gates (FLW 991), eight chains, macro pins 283.8 to
+     - run 29, tree step: 12 macro pins taken off behind their gates (FLW 991), eight chains, macro pins 283.8 to
        296.1 ps against registers 271.3 to 297.0 ps at the tree step; pass
    * - P2
      - The project's clock tree check faults every macro clock pin behind a clock gate, and the planted fault of its test
@@ -176,7 +176,7 @@ enable after reset). The trial is not part of the repository, and no flow stage 
      - A macro clock pin may stand behind one gate only, the gate of its own wrapper, whose enable is the macro's port
        enable. Any other gate stays a fault, so the planted case still fails.
      - ``make check-clock-tree`` on the tree database of release 1.2's RTL (skew 25.7 ps, latest 297.0 ps) and
-       ``make test-check-clock-tree``; run 28
+       ``make test-check-clock-tree``; run 29
    * - P3
      - ICGx1 driving a macro clock pin (25 fF in the macros' Liberty). At 23 fF the kit's SS Liberty gives 131 ps of delay
        and a 268 ps rising edge (173 ps at TT), against 227 ps, the macros' maximum transition, and 60 ps, sign-off's
@@ -187,7 +187,7 @@ enable after reset). The trial is not part of the repository, and no flow stage 
      - The tree step places a BUFx12 beside each macro gate to drive the macro pins, so the gate sees one buffer input.
        The plan gives the gate's clock pin about 40 ps ahead of the macro pin. Without the buffer the gate took 148 ps
        at SS at the tree step.
-     - sign-off's clocks and slew checks on run 28
+     - sign-off's clocks and slew checks on run 29
    * - P4
      - The rest of the plan still describes release 1.1. Section 3 says that every gate of the RTL has at least 16
        registers behind it and lists the gated units without the state store, and section 9 joins the SRAM clock pins to

@@ -77,6 +77,9 @@ Run    Commit    Stage reached                               WNS      TNS      H
                  to run 25's
 27     5d19f5c   RTL testbench, ten runs at seeds 2 to 11,   n/a      n/a      n/a     n/a       n/a     n/a     n/a
                  ``make seeds``: 100 of 100 pass
+28     87ebb30   scan chains stitched along the clock tree:  +0.4     0        +10.0   0         n/a     61,728  19,934
+                 tree step and global route from run 25's
+                 placement (scratch)
 =====  ========  ==========================================  =======  =======  ======  ========  ======  ======  =========
 
 Records:
@@ -115,3 +118,5 @@ Records:
   port-group bar.
 - ``26_release_repeat.rst``: release 1.1 repeated from a clean clone at a commit with its views; SIGNOFF PASS.
 - ``27_seeds.rst``: the ten runs of the locked testbench at seeds 2 to 11.
+- ``28_scan_restitch.rst``: why the scan hops of release 1.1 need hold buffers, and the chains stitched again along the
+  clock tree, judged at the tree step and global route.
