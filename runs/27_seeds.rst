@@ -60,3 +60,9 @@ other three runs                           none
 The seed runs were not made on a netlist, and the turnaround bench was not run at other seeds. Sign-off's check that the
 runs apply the stated clock period and reset is not part of this build, so it holds for seed 1 alone. ``make test-seeds``
 passed at the same commit, with each of its seven bad inputs failing the target.
+
+Release 1.2's RTL
+=================
+
+``make seeds`` was made again at ``6598ace``, whose RTL is that of ``b718132`` with the macro clock gates and the state
+store's gates. All 100 runs pass, and the workload gives 8 lines per timestep and 109 cycles of latency at every seed.
