@@ -696,6 +696,12 @@ kit's abstract views, which have no standby state (section 9.2), and is an estim
 group's present load condition, and its hold multiplexer goes. That is 31 gates for 912 flops. The gates are placed and
 copied by the region of their registers in the tree step, as the gates of other units are (run 10).
 
+**Not changed.** The output register ``output_beat_q`` (85 flops, 0.10 mW of the 1.07 mW in section 9.3) keeps its
+hold multiplexer. Its load enable is the one gate that ``hist_ready`` enters on its way to the register (section 4),
+and a clock gate would make it a gating check at the gate's clock pin, ahead of the register, on the tightest port
+group of release 1.0. The other ungated registers of section 9.3 outside the state store take under 0.02 mW each. The
+lanes are gated already and their operands do not switch while a lane is idle (section 9.4), so they are not changed.
+
 **Scan chains (0.07 mW and about 1,800 cells in run 25, section 9.5).** The chains are stitched by location after global placement, before the tree exists, so a hop between
 two flops on different leaves sees the skew between them, and 2,436 of run 25's 3,842 hold buffers stand in front of scan
 data inputs. In ``func`` those buffers switch with the data of the flop that they follow, though their power is small. The chains are stitched again
