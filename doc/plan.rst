@@ -699,7 +699,7 @@ copied by the region of their registers in the tree step, as the gates of other 
 **Not changed.** The output register ``output_beat_q`` (85 flops, 0.10 mW of the 1.07 mW in section 9.3) keeps its
 hold multiplexer. Its load enable is the one gate that ``hist_ready`` enters on its way to the register (section 4),
 and a clock gate would make it a gating check at the gate's clock pin, ahead of the register, on the tightest port
-group of release 1.0. The other ungated registers of section 9.3 outside the state store take under 0.02 mW each. The
+group of release 1.0. The other ungated registers of section 9.3 outside the state store are not among its ten largest, so each takes at most 0.031 mW. The
 lanes are gated already and their operands do not switch while a lane is idle (section 9.4), so they are not changed.
 
 **Scan chains (0.07 mW and about 1,800 cells in run 25, section 9.5).** The chains are stitched by location after global placement, before the tree exists, so a hop between
