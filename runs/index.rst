@@ -80,6 +80,9 @@ Run    Commit    Stage reached                               WNS      TNS      H
 28     87ebb30   scan chains stitched along the clock tree:  +0.4     0        +10.0   0         n/a     61,728  19,934
                  tree step and global route from run 25's
                  placement (scratch)
+29     dafd9b0   ``make signoff`` of release 1.2's RTL:      +10.7    0        +4.3    0         0       61,093  19,890
+                 SIGNOFF FAIL on one clock pin's slew at TT,
+                 rebuilt and record
 =====  ========  ==========================================  =======  =======  ======  ========  ======  ======  =========
 
 Records:
@@ -120,3 +123,4 @@ Records:
 - ``27_seeds.rst``: the ten runs of the locked testbench at seeds 2 to 11.
 - ``28_scan_restitch.rst``: why the scan hops of release 1.1 need hold buffers, and the chains stitched again along the
   clock tree, judged at the tree step and global route.
+- ``29_power_signoff.rst``: the first full sign-off of release 1.2's RTL; goals met, one clock pin over the slew bar.

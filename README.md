@@ -43,6 +43,19 @@ The locked testbench passes unchanged on release 1.1's RTL and netlists: ten run
 latency (105 in release 1.0, limit 112), mutants 26 of 30 and 18 of 20 in control, line and branch coverage 99.9% and
 99.4% (run 25). `make ci` passed from clean clones of `ad7d368` (8 min 49 s beside run 25) and `2191f2d` (10 min 0 s beside three DRC runs).
 
+**Release 1.2** is in progress on main and is not signed off. It recovers power in the same outline with the same
+function (Design Plan, section 9): every macro clock pin has a clock gate of its own on the macro's port enable, the
+state store's register groups are gated instead of held by multiplexers, and the scan chains are stitched again along
+the balanced clock tree. Run 29, `make signoff NUM_CORES=8` from a clean clone of `dafd9b0`, ended `SIGNOFF FAIL` with
+27 checks passed: `rebuilt` and `record` fail because the committed views and record are still release 1.1's, and
+`clocks` fails on one register, `u_bcast_pipe.stage1_valid_q`, whose clock pin has an 80.1 ps edge at TT against 60 ps
+(`runs/29_power_signoff.rst`, `signoff/pending`). Every own check of that run passed, `make check-scan-hold` included.
+Release 1.2's goals are met in run 29: 57.50 mW (goal 85.0), 61,093 placed cells (goal 62,000) and 46 hold buffers on
+scan data inputs (goal 600). The power audit of release 1.1 behind these changes is plan sections 9.1 to 9.7, their
+design review is section 2 of `doc/design_review.rst`, and the new extra benches (the gates, and the workload at seeds 2
+and 3) and `make seeds` (run 27) are in `doc/verification.rst`. Main therefore does not rebuild release 1.1: check out
+`3d091e6` for it.
+
 **Release 1.0** of `fdl_unit` is commit `34b308a` (flow and RTL of `80ba0d4`, figures of run 19). On run 19's database,
 `signoff run --release` ended `SIGNOFF PASS fdl_unit: 30 passed; not applicable: frozen, antenna, levels, faults`. Run 21
 rebuilt it with `make signoff NUM_CORES=8` from a clean clone of `11dbda5`, whose flow and RTL equal `34b308a`'s, with
@@ -50,7 +63,7 @@ every figure equal to run 19's (`runs/21_release_rebuild.rst`). To rebuild relea
 `make signoff`.
 
 The table gives the specification's limits and release 1.1's targets (goals in `signoff/fdl_unit.toml` and the own
-check `make check-port-slack`) with the figures of both releases. Main is release 1.1.
+check `make check-port-slack`) with the figures of both releases. Release 1.2's figures so far are those of run 29 above.
 
 | Target | Specification or goal | Release 1.0 (`80ba0d4`, run 19; run 21 equal) | Release 1.1 (`ad7d368`, run 25) |
 |---|---|---|---|
@@ -77,10 +90,11 @@ release 1.1's has 3,842, 2,436 of them on scan data inputs (run 25, `make hold-c
 
 What is closed: releases 1.0 and 1.1 as above, each with its hand-off views (GDS, LEF, SS and FF Liberty, netlist,
 SPEF, standalone SDC of each mode), pin order and integration notes (`doc/integration.rst`, release 1.1's figures from
-run 25). What is open: the clock gates for the state store's rarely loaded registers (720 flops, about 1.4 to 1.7 mW by
-an estimate on run 21's activity, not built, because run 25's tree leaves 3.7 ps of skew to the plan's 30 ps), the
-local route for an ECO round that adds cells (runs 13 and 14; `make eco` is not in `make signoff`), and the lane,
-staging and sequencer savings that plan section 10 names but the revision does not make. The DRC deck of sign-off runs
+run 25). What is open: release 1.2, whose run 29 misses the clock-pin slew bar at one register and has no views,
+record or integration notes of its own yet; the output register `output_beat_q` (0.10 mW, left ungated because its
+enable carries `hist_ready`, plan section 9.8); the local route for an ECO round that adds cells (runs 13 and 14;
+`make eco` is not in `make signoff`); and the lane, staging and sequencer savings that plan section 10 names but the
+revision does not make. The DRC deck of sign-off runs
 on 85 of the die's 425 windows a draw (three more draws on run 25's build passed), and the kit has no antenna rules.
 
 Earlier builds are in `runs/index.rst`. The IR-drop pictures are `runs/ir_run06.png` and `runs/ir_run08.png`.
