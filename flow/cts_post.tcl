@@ -196,6 +196,47 @@ foreach inst [$block getInsts] {
     incr removed
   }
 }
+# A register or gate that the builder hung on a net between tree levels,
+# far from its buffer, gets a tree buffer of its own beside it. Run 29 left
+# a lone broadcast flop 120 um from a level-3 buffer, with an 80 ps clock
+# edge at TT against sign-off's 60 ps.
+set lone_um 40.0
+set lone    {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set feeds_buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[clock_kind $iterm] eq "buffer"} {
+      set feeds_buffers 1
+    }
+  }
+  if {$driver eq "" || !$feeds_buffers || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [clock_kind $iterm] eq "buffer" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {[ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $lone_um} {
+      lappend lone [list $iterm $x $y]
+    }
+  }
+}
+foreach sink $lone {
+  lassign $sink iterm x y
+  insert_clock_buffer $iterm $tree_master $x $y clock_lone
+}
+if {[llength $lone] > 0} {
+  detailed_placement
+}
+utl::info FLW 982 "[llength $lone] sinks far from a tree net's buffer given a buffer of their own."
 lassign [measure] earliest latest_sink latest
 utl::info FLW 994 [format "%d delay buffers of the tree builder removed, registers %.1f to %.1f ps." \
                      $removed $earliest $latest]

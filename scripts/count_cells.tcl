@@ -14,7 +14,7 @@ proc module_of {name} {
 proc class_of {name} {
   if {[regexp {^_[0-9]+_$} $name]} { return synthesis }
   if {[regexp {^hold[0-9]+$} $name]} { return "hold buffers" }
-  if {[regexp {^(clkbuf_|sram_clock_|clock_balance|clkload)} $name]} { return "clock tree" }
+  if {[regexp {^(clkbuf_|sram_clock_|clock_balance|clock_lone|clkload)} $name]} { return "clock tree" }
   if {[regexp {^(input|output)[0-9]+$} $name]} { return "port buffers" }
   if {[regexp {^scan_buffer_} $name]} { return "scan port buffers" }
   if {[regexp {^(place|rebuffer|wire|clone|split|max_)[0-9_]*} $name]} { return "repair buffers" }
