@@ -22,7 +22,9 @@ Sign-off ended as below.
 on one register: ``u_bcast_pipe.stage1_valid_q`` stands at the south-west corner (2.1, 2.2 um) and hangs directly on
 the level-3 tree net ``clknet_3_0_0_clk_regs``, whose BUFx12 stands at (69.8, 58.3 um) with four leaf buffers as its
 other loads. The tree builder gave the lone flop no leaf buffer of its own, so about 120 um of wire sets its edge. The fix
-(a leaf buffer beside a register that a tree net reaches from further than a leaf's span) is not made yet. Every other
+that followed (``825cafd``) gives a register or gate that hangs on a net between tree levels, more than 40 um from its
+buffer, a tree buffer of its own. On the tree step of the same placement it gave two sinks a buffer, the flop's beside
+it, and the clock tree check passed (skew 25.7 ps, latest 297.0 ps). It has not been routed or signed off yet. Every other
 check passed, and every own check of ``make signoff`` passed.
 
 The figures against release 1.1 are given below.

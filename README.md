@@ -49,7 +49,7 @@ state store's register groups are gated instead of held by multiplexers, and the
 the balanced clock tree. Run 29, `make signoff NUM_CORES=8` from a clean clone of `dafd9b0`, ended `SIGNOFF FAIL` with
 27 checks passed: `rebuilt` and `record` fail because the committed views and record are still release 1.1's, and
 `clocks` fails on one register, `u_bcast_pipe.stage1_valid_q`, whose clock pin has an 80.1 ps edge at TT against 60 ps
-(`runs/29_power_signoff.rst`, `signoff/pending`). Every own check of that run passed, `make check-scan-hold` included.
+(`runs/29_power_signoff.rst`, `signoff/pending`). The fix that followed (`825cafd`, a tree buffer beside such a register) was judged at the tree step only. Every own check of that run passed, `make check-scan-hold` included.
 Release 1.2's goals are met in run 29: 57.50 mW (goal 85.0), 61,093 placed cells (goal 62,000) and 46 hold buffers on
 scan data inputs (goal 600). The power audit of release 1.1 behind these changes is plan sections 9.1 to 9.7, their
 design review is section 2 of `doc/design_review.rst`, and the new extra benches (the gates, and the workload at seeds 2
