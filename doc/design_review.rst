@@ -187,7 +187,8 @@ enable after reset). The trial is not part of the repository, and no flow stage 
      - The tree step places a BUFx12 beside each macro gate to drive the macro pins, so the gate sees one buffer input.
        The plan gives the gate's clock pin about 40 ps ahead of the macro pin. Without the buffer the gate took 148 ps
        at SS at the tree step.
-     - sign-off's clocks and slew checks on run 29
+     - sign-off's clocks and slew checks on run 29 (macro pins within the bars) and on run 30 (every clock pin within
+       the bars, worst 31.9 ps at TT)
    * - P4
      - The rest of the plan still describes release 1.1. Section 3 says that every gate of the RTL has at least 16
        registers behind it and lists the gated units without the state store, and section 9 joins the SRAM clock pins to

@@ -6,10 +6,15 @@ Yellowtail-FDL Integration Notes
 =======
 
 ``fdl_unit`` is a flat ASAP7 hard block, clocked at 1.0 GHz, of which the simulator chip carries 16 beside its
-network-solver tiles. It holds 64,184 placed standard cells and eight SRAM macros in a band along its north edge. Its
-signal pins sit on the south, west and east edges, and its supply pins are M9 straps. These notes describe release 1.1.
-Their figures come from run 25, ``make signoff`` from a clean checkout of commit ``ad7d368``, and are read from its eco
-database, its views and its sign-off run.
+network-solver tiles. It holds 61,150 placed standard cells and eight SRAM macros in a band along its north edge. Its
+signal pins sit on the south, west and east edges, and its supply pins are M9 straps. These notes describe release 1.2,
+commit ``a4441f4``. Their figures come from run 30, ``make signoff`` from a clean checkout of commit ``030d560`` (the
+release's RTL, constraints and flow), and are read from its eco database, its views and its sign-off run.
+
+Release 1.2 keeps release 1.1's pins, port budgets, outline, floorplan, supplies and function. For the chip, it changes
+the following: the unit draws 57.54 mW for the workload at TT against 88.09 mW (Design Plan, section 9.9); each macro's
+clock passes a clock gate of its own (section 4); the clock insertion delay is about 6 ps longer (section 4); and the scan
+chains hold other flops in another order, with the same lengths and inversions (section 7).
 
 The outline is given below.
 
@@ -64,28 +69,39 @@ delays are 0, so the hold arcs of the views must also cover the clock skew betwe
 =======
 
 ``clk`` enters at the centre of the south edge (x = 120.060 um, M5). The tree inside the block is built from SLVT
-BUFx12 buffers with M5 wires and balanced against measured arrivals at SS, and each of the eight SRAMs hangs on it through a
-buffer chain of its own. The figures are given below.
+BUFx12 buffers with M5 wires and balanced against measured arrivals at SS. Each of the eight macros hangs on it through a
+buffer chain of its own that ends at the macro's clock gate (an ICGx1 on the macro's port enable, with ``scan_en`` as its
+test enable), and a BUFx12 beside the gate drives the macro's clock pin. The four register files have two clock pins each,
+with one gate for reads and one for writes, so there are twelve macro gates. A register or clock gate that stands more
+than 40 um from the buffer of a net between tree levels gets a BUFx12 of its own. The figures are given below.
 
 =======================================  ===========================  ==========================================
 Figure                                   Value                        Source
 =======================================  ===========================  ==========================================
-mean clock arrival at the registers, SS  254.2 ps                     sign-off, run 25
-mean clock arrival at the registers, TT  194.3 ps                     sign-off, run 25
-mean clock arrival at the registers, FF  161.0 ps                     sign-off, run 25
-clock skew, SS                           26.9 ps                      sign-off, run 25
-skew of the port registers               12.3 ps                      sign-off, run 25
-register arrivals, SS, late derate       257.3 to 283.6 ps            ``make check-clock-tree``, run 25
-clock tree path in the SS view           212.8 to 270.0 ps            ``fdl_unit_ss.lib``, run 25
-clock tree path in the FF view           138.0 to 180.3 ps            ``fdl_unit_ff.lib``, run 25
+mean clock arrival at the registers, SS  259.9 ps                     sign-off, run 30
+mean clock arrival at the registers, TT  198.4 ps                     sign-off, run 30
+mean clock arrival at the registers, FF  164.5 ps                     sign-off, run 30
+clock skew, SS                           24.6 ps                      sign-off, run 30
+skew of the port registers               12.4 ps                      sign-off, run 30
+worst clock pin slew, TT                 31.9 ps                      sign-off, run 30
+register arrivals, SS, late derate       266.3 to 291.1 ps            ``make check-clock-tree``, run 30
+macro clock pins, SS, late derate        271.3 to 288.9 ps            ``make check-clock-tree``, run 30
+clock tree path in the SS view           218.9 to 276.8 ps            ``fdl_unit_ss.lib``, run 30
+clock tree path in the FF view           142.4 to 181.1 ps            ``fdl_unit_ff.lib``, run 30
 =======================================  ===========================  ==========================================
 
 Every port budget counts from the mean clock arrival at the unit's registers. The chip must therefore balance each unit's
 ``clk`` pin as a sink whose own insertion delay is the mean arrival above (the Liberty views carry it as the clock tree
 path of ``clk``), so that the unit's port registers are clocked
-together with the solver's registers and with the neighbouring units. Note that the insertion falls by 93 ps from SS to
-FF, which the chip tree must follow at both corners. The routed tree of run 25 meets the plan's targets at SS on the
-project's own check, with its latest sink at 283.6 ps against 300 ps of insertion and 26.3 ps of skew against 30 ps.
+together with the solver's registers and with the neighbouring units. Note that the insertion falls by 95 ps from SS to
+FF, which the chip tree must follow at both corners, and that it is about 6 ps longer at SS than in release 1.1 (254.2 ps
+in run 25), so a chip tree balanced to release 1.1's views must be balanced again. The routed tree of run 30 meets the
+plan's targets at SS on the project's own check, with its latest register at 291.1 ps against 300 ps of insertion and
+24.8 ps of skew against 30 ps.
+
+A macro's clock edge reaches it only in a cycle in which its port enable is set, or while ``scan_en`` is 1. Its read data
+therefore hold the last word read through idle cycles, where the kit's SRAM models would set them unknown on an edge with
+the enable low. No logic uses a macro's read data later than the cycle after the read (Design Plan, section 9.8).
 
 5 Reset
 =======
@@ -122,10 +138,12 @@ Ports                                          Dir    ``func`` (1.000 ns)    ``s
 7 Scan
 ======
 
-The unit has eight scan chains from ``scan_in[k]`` to ``scan_out[k]``, stitched by location after global placement, with
-9,001 scan flops in all. The scan flops pass their data on from QN, so a chain inverts when it holds an odd number of
-flops. The chains of run 25 are listed below, as traced on its routed eco database and shifted in simulation
-(``make check-scan-shift``).
+The unit has eight scan chains from ``scan_in[k]`` to ``scan_out[k]``, with 9,001 scan flops in all. They are stitched
+by location after global placement and stitched again once the clock tree is built, so that neighbours in a chain share a
+leaf buffer or a clock gate where the chain lengths allow (``flow/scan_restitch.tcl``). That leaves 48 hold buffers in
+front of scan data inputs in run 30, against 2,436 in release 1.1. The scan flops pass their data on from QN, so a chain
+inverts when it holds an odd number of flops. The chains of run 30 are listed below, as traced on its routed eco database
+and shifted in simulation (``make check-scan-shift``).
 
 =====  =======  ===============
 Chain  Flops    Data at output
@@ -141,15 +159,16 @@ Chain  Flops    Data at output
 =====  =======  ===============
 
 ``scan_en`` must be 0 in functional operation and 1 during shift, at 100 MHz. It reaches the scan enable of every flop and
-the test enable of every clock gate, so shift reaches every register. The chain order follows the placement, so the
-lengths and inversions above hold for the run 25 layout only and must be taken again from each new layout. The chip can
+the test enable of every clock gate, the macros' gates among them, so shift reaches every register and clocks every
+macro. The chain order follows the placement and the tree, so the lengths and inversions above hold for the run 30
+layout only and must be taken again from each new layout. The chip can
 concatenate chains, and a concatenated chain inverts when its parts hold an odd number of flops in all.
 
 8 Supplies
 ==========
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are the M9 straps, 2 um wide, which run from
-y = 1.071 to 159.579 um. The grid of run 25 is given below; the bump centres are those of ``flow/bump_plan.tcl``.
+y = 1.071 to 159.579 um. The grid of run 30 is given below; the bump centres are those of ``flow/bump_plan.tcl``.
 
 =====  ==================================================  ===========================================
 Layer  Straps                                              Position
@@ -172,12 +191,13 @@ Each bump is a 16 um pad on M9 centred on the crossing of its rail's strap pairs
 bumps. The analysis feeds the grid at points every 2 um along each M9 strap of the rail under each pad
 (``signoff/fdl_unit.bumps.toml``, written by ``make bumps``, 270 points for ``VDD`` and 310 for ``VSS``), with the
 macro powers of the specification (6 mW per ring macro, 4 mW for the coefficient macro, 2 mW per state macro). The drop
-of run 25 is 2.11% on ``VDD`` and 1.75% on ``VSS``, at a workload power of 88.09 mW at TT. Both are worst at the
-state-store SRAM column (x = 164.5 um), at y = 158.0 um on ``VDD`` and y = 122.0 um on ``VSS``.
+of run 30 is 0.84% on ``VDD`` and 0.64% on ``VSS``, at a workload power of 57.54 mW at TT (2.11% and 1.75% at 88.09 mW
+in run 25). Both are worst at the state-store column beside ``state_ram_1``, at (165.1, 101.3 um) on ``VDD`` and at the
+BUFx12 after its write gate (164.9, 122.6 um) on ``VSS``.
 
 The block takes its whole drop within the IR limit of 3% of the supply per rail, from those feed points to the cells. The
 chip must therefore place its bumps on the block's own M9 straps at these positions, with no chip grid between a bump and
-the block, or else leave the block the 2.11% it needs and give the rest, 0.89%, to its own grid.
+the block, or else leave the block the 0.84% it needs and give the rest, 2.16%, to its own grid.
 
 Note that the die width (240.084 um) is not a multiple of the 50 um bump pitch, so the straps of abutted units do not
 continue one bump grid. The bump map of the chip must follow the straps of each unit.
@@ -213,9 +233,9 @@ TT      0.70 V, 25 C                the only view of the SRAM macros, used at SS
                                     derate of 10%
 ======  ==========================  ==============================================================
 
-The committed LEF and Liberty views come from the eco database of run 25 and were built by its ``make views``, whose
-read-back checks of the LEF and both Liberty views passed. With them committed, sign-off on run 25's build held them
-equal to the rebuilt ones.
+The committed LEF and Liberty views come from the eco database of run 30 and were built by its ``make views``, one
+corner a session and from an SDC without a driving cell, and their read-back checks passed. With them committed,
+sign-off on run 30's build held them equal to the rebuilt ones.
 
 10 Slice Placement and Check
 ============================
@@ -254,7 +274,7 @@ broadcast stage 1       ``stage1_data_q``, ``stage1_valid_q``                   
 broadcast stage 2       ``stage2_data_q``, ``stage2_valid_q``                       2 from x = 236.304 westward  257
 ======================  ==========================================================  ===========================  ======
 
-The check passed on the routed eco database of run 25 with 3,398 sliced flops, 457 in each lane, 142 in the
+The check passed on the routed eco database of run 30 with 3,398 sliced flops, 457 in each lane, 142 in the
 interpolator and 257 in each broadcast stage.
 
 11 Estimates
@@ -262,21 +282,25 @@ interpolator and 257 in each broadcast stage.
 
 The SRAM macros have a typical view only, so every figure that rests on their timing is an estimate. These are the setup
 and hold slack of the paths that start or end at a macro pin, at SS and FF, and the arrivals at the macro clock pins
-(264.3 to 280.0 ps at SS with the late derate in run 25, ``make check-clock-tree``), which enter the block's skew. The
-IR drop rests on the macro powers of the specification, which are estimates too. The port arcs of the views do not rest
+(271.3 to 288.9 ps at SS with the late derate in run 30, ``make check-clock-tree``), which enter the block's skew. The
+IR drop rests on the macro powers of the specification, which are estimates too. The workload power of the macros
+(4.51 mW modelled in run 30, 33.37 mW in run 25) rests on the kit's abstract views, which charge each clock edge the
+same whatever the enables and have no standby state, so the saving from the macro clock gates is an estimate. The port arcs of the views do not rest
 on the macros, because no input port reaches a macro data pin and no macro output reaches an output port through logic
-alone in the routed netlist of run 25.
+alone in the routed netlist of run 30.
 
 12 What Was Not Checked
 =======================
 
-Run 25 ran ``make signoff`` to its end. Its sign-off judged the eco database, and 28 checks passed, among them setup and
-hold of both modes at SS, TT and FF, routing, DRC, LVS, static IR drop and the workload power. ``rebuilt`` and ``record``
-stayed open in that run, because they compared with the views and figures of release 1.0. With run 25's views and
-figures committed, ``signoff run --release`` on the same build ended ``SIGNOFF PASS`` with 30 checks. The project's own checks passed on the same database: scan shift through all
-eight chains, slices, SLVT share, clock tree, the port groups at SS and FF, the floorplan check (with all 793 pins held
-to the pin order file), the read-back of the LEF and both Liberty views, the views' SPEF against sign-off's, and the
-four-state reset check.
+Run 30 ran ``make signoff`` to its end. Its sign-off judged the eco database, and 27 checks passed, among them setup and
+hold of both modes at SS, TT and FF, clocks (with every clock pin's slew within its bar), routing, DRC, LVS, static IR
+drop and the workload power. ``clocks`` failed there only on the pending row that still named it, and ``rebuilt`` and
+``record`` stayed open, because they compared with the views and figures of release 1.1. With run 30's views and figures
+committed and the pending rows dropped, ``signoff run --release`` on the same build ended ``SIGNOFF PASS fdl_unit: 30 passed; not applicable: frozen, antenna, levels, faults``. The project's
+own checks passed on the same database: scan shift through all eight chains, slices, SLVT share, clock tree, the port
+groups at SS and FF, the hold buffers in front of scan data inputs, the floorplan check (with all 793 pins held to the pin
+order file), the read-back of the LEF and both Liberty views, the views' SPEF against sign-off's, and the four-state
+reset check.
 
 Sign-off does not cover every layout rule. The DRC deck ran on 85 of the die's 425 windows, LVS traced the GDS's metal
 and vias to the cells' pins without extracting devices, and no antenna check was run, because the kit has no antenna

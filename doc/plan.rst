@@ -708,6 +708,30 @@ data inputs. In ``func`` those buffers switch with the data of the flop that the
 once the tree is balanced, so that neighbours in a chain share a leaf buffer or a clock gate wherever the chain lengths
 allow, and hold repair follows. Eight chains of about equal length stay, with the same ports and chain ends.
 
+9.9 Power of Release 1.2
+------------------------
+
+Run 30 (``make signoff`` of ``030d560``, release 1.2's RTL and flow) gives 57.54 mW for the workload at TT, against
+88.09 mW in run 25, with the same 30.00 mW of fixed macro power in both. The groups that sign-off reports are given
+below.
+
+=============  ========  ========
+Group          Run 25    Run 30
+               mW        mW
+=============  ========  ========
+clock          7.007     6.165
+sequential     6.916     6.043
+combinational  10.804    10.830
+macro          63.365    34.506
+total          88.093    57.544
+=============  ========  ========
+
+By unit (``make power-units`` on run 30's eco database, the record of run 30), the modelled macro power fell from
+33.37 to 4.51 mW, the clock tree from 6.81 to 5.91 mW, the state store from 1.68 to 0.83 mW and the hold buffers from
+0.17 to 0.13 mW. The lanes (7.63 mW), the repair buffers (4.06 mW) and the broadcast pipe (1.40 mW) are within 0.07 mW
+of run 25. Of the 30.55 mW saved, 28.86 mW is the macro gating, and it rests on the kit's abstract macro views
+(section 9.2), so it is an estimate.
+
 10 Size
 =======
 
@@ -840,6 +864,37 @@ total                                                       72,407    9,476     
 
 The interpolator and the output stage came out near their planned sizes (2,300 and 5,700 cells). The repair buffers rose
 by 1,272, and 2,616 inverters still sit directly on a flop's QN after the QN pair step.
+
+Release 1.2 was counted by the same method in the eco database of run 30. Its 61,150 placed cells are split below,
+beside run 25.
+
+==========================================================  ========  ========  ========  ========
+Unit                                                        Run 25    Run 25    Run 30    Run 30
+                                                            cells     flops     cells     flops
+==========================================================  ========  ========  ========  ========
+six lanes (``g_lane[0..5]``)                                25,811    2,997     26,206    2,997
+interpolator (``u_interp``)                                 2,345     171       2,295     171
+ring buffer, coefficient and state staging, register files  12,680    2,509     11,505    2,509
+ingress, sample buffer, configuration                       2,507     1,342     2,526     1,342
+sequencer                                                   2,570     205       2,623     205
+output stage                                                5,813     1,260     5,690     1,260
+broadcast feedthrough                                       779       514       779       514
+reset stages                                                5         3         5         3
+logic that feeds only ports                                 290                 288
+hold buffers                                                3,842               1,451
+clock tree, balance cells and SRAM clock chains             1,564               1,704
+placement and routing repair buffers                        4,720               4,816
+port buffers                                                748                 749
+scan port buffers                                           16                  16
+tie cells                                                   459                 459
+other flow cells                                            35                  38
+total                                                       64,184    9,001     61,150    9,001
+==========================================================  ========  ========  ========  ========
+
+The hold buffers fell by 2,391, nearly all of them on scan data inputs (2,436 to 48), after the second stitch along the
+tree (section 9.8). The state store lost 1,318 cells with its hold multiplexers, while the macro wrappers gained their
+clock gates. The clock tree has 140 cells more; it now holds a BUFx12 beside each of the 12 macro gates and the branches
+behind the state store's 31 gates. The cells' split between those was not counted.
 
 The other units that stand above their estimate were asked the same question, whether they work at a higher rate or
 width than the schedule needs. Their placed counts in run 21 and the answers are given below. The savings come from a

@@ -190,6 +190,21 @@ registers of ``fdl_state_store``, are caught by the state store bench of section
 ``rtl/fdl_output.v:265`` is a wave held while the ring buffer's write register is full, which the ten runs never
 cause; the turnaround bench reaches it, but coverage counts the design's own bench.
 
+On release 1.2's RTL the draw differs, since the mutants are drawn over the changed modules. The sign-off run of run 30
+(``make signoff`` of ``030d560``) gives the results below; line and branch coverage are unchanged (99.9% and 99.4%).
+
+=========  ======  =============  ==============  ========  =========
+Draw       Bar     Caught by the  Caught by the   Survived  Proved
+                   locked bench   extra benches             equal
+=========  ======  =============  ==============  ========  =========
+all        26      26             2               2         4
+control    14      20             0               0         0
+=========  ======  =============  ==============  ========  =========
+
+The two caught only by the extra benches are both caught by the clock gate bench of section 4.2 (``+test=gating``):
+mutant 14 inverts the clock at the pin of a gate, and mutant 16 holds the coefficient macro's gate enable at 1 on the
+macro's ``ce_in`` pin. The two survivors are mutants 0 and 18 of section 5, both in the lanes, and no bench catches them.
+
 3.4 Further Seeds
 -----------------
 
@@ -383,7 +398,8 @@ design keeps no register names. It runs on the RTL with the latch model of ICGx1
 5 Known Misses
 ==============
 
-Six mutants of the draw survive. Each was read against the RTL, and none can be shown at the ports by any input
+Six mutants of release 1.1's draw survive; of release 1.2's draw, mutants 0 and 18 survive (section 3.3), and they are
+the same two changes. Each was read against the RTL, and none can be shown at the ports by any input
 sequence, for the reasons given below. Mutants 24, 95 and 105 are caught by the state store bench (section 4.1).
 
 =====  =======  ==============================================================  ======================================================

@@ -83,6 +83,10 @@ Run    Commit    Stage reached                               WNS      TNS      H
 29     dafd9b0   ``make signoff`` of release 1.2's RTL:      +10.7    0        +4.3    0         0       61,093  19,890
                  SIGNOFF FAIL on one clock pin's slew at TT,
                  rebuilt and record
+30     030d560   clean ``make signoff`` of release 1.2's     +15.2    0        +5.3    0         0       61,150  19,896
+                 flow: clocks met, failed only on its stale
+                 pending row; release 1.2 (``a4441f4``)
+                 signed off on its database
 =====  ========  ==========================================  =======  =======  ======  ========  ======  ======  =========
 
 Records:
@@ -124,3 +128,5 @@ Records:
 - ``28_scan_restitch.rst``: why the scan hops of release 1.1 need hold buffers, and the chains stitched again along the
   clock tree, judged at the tree step and global route.
 - ``29_power_signoff.rst``: the first full sign-off of release 1.2's RTL; goals met, one clock pin over the slew bar.
+- ``30_release_signoff.rst``: the release 1.2 run; the lone tree sink gets its own buffer, and the clock pins meet the
+  slew bar.

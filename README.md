@@ -8,9 +8,33 @@ register files the states, and one SRAM the coefficients. A 256-bit node-voltage
 fixed latency of two cycles. The block is a flat ASAP7 design at 1.0 GHz, built with OpenROAD-flow-scripts and the project's
 own floorplan, power-grid, scan, slice-placement and clock scripts.
 
-![Layout of fdl_unit, release 1.1 (run 25), drawn from its routed eco database by flow/picture.tcl without fill cells: SRAM macros grey in the north band, the six lane slices, the interpolator's slice and the two broadcast columns red, logic blue and flops orange, M8 and M9 bump straps in outline](runs/floorplan.png)
+![Layout of fdl_unit, release 1.2 (run 30), drawn from its routed eco database by flow/picture.tcl without fill cells: SRAM macros grey in the north band, the six lane slices, the interpolator's slice and the two broadcast columns red, logic blue and flops orange, M8 and M9 bump straps in outline](runs/floorplan.png)
 
 ## Status
+
+**Release 1.2** of `fdl_unit` is commit `a4441f4`: the RTL, constraints and flow of `030d560`, with the views and
+figures of run 30. It recovers power in the same outline with the same function (Design Plan, section 9): every macro
+clock pin has a clock gate of its own on the macro's port enable, with a BUFx12 beside it, the state store's register
+groups are gated instead of held by multiplexers, and the scan chains are stitched again along the balanced clock tree.
+Run 30 is `make signoff NUM_CORES=8` from a clean clone of `030d560`. It ended in 2 h 31 min with `SIGNOFF FAIL`
+(27 checks passed): `clocks` passed all its items (worst clock pin 31.9 ps at TT, against 80.1 ps in run 29) and
+failed only because `signoff/pending` still listed it, and `rebuilt` and `record` were open on release 1.1's views and
+record. Every own check passed. With run 30's views in `views/` and the three pending rows dropped, `signoff run
+--record` on its build ended `SIGNOFF PASS fdl_unit: 29 passed`, and those files were committed as `a4441f4`.
+On run 30's build at `a4441f4`, `signoff run --release` ended `SIGNOFF PASS fdl_unit: 30 passed; not
+applicable: frozen, antenna, levels, faults` (`runs/30_release_signoff.rst`). `a4441f4` differs from `030d560` only in
+the committed views, `runs/signoff.csv` and `signoff/pending`. To rebuild release 1.2, check out `a4441f4` and run `make signoff`; a repeat of that from a clean clone (run 31) had
+not ended at this commit.
+
+Against release 1.1, release 1.2 draws 57.54 mW for the workload at TT against 88.09 mW (goal 85.0), of which 28.86 mW
+is the macro clock gating, an estimate on the kit's abstract macro views; it has 61,150 placed cells against 64,184
+(goal 62,000) and 48 hold buffers in front of scan data inputs against 2,436 (goal 600, `make check-scan-hold`). The
+power audit of release 1.1 behind these changes is plan sections 9.1 to 9.7, the changes are section 9.8 and their
+result section 9.9, their design review is section 2 of `doc/design_review.rst`, and the new extra benches (the gates,
+and the workload at seeds 2 and 3) and `make seeds` (run 27: 100 of 100 runs pass at seeds 2 to 11) are in
+`doc/verification.rst`. The locked testbench passes unchanged on release 1.2's RTL and netlists (run 30: 8 lines per
+timestep, 109 cycles of latency, line and branch coverage 99.9% and 99.4%). Release 1.1 stays commit `3d091e6`, and
+`make signoff` at that commit rebuilds it.
 
 **Release 1.1** of `fdl_unit` is commit `3d091e6`: the RTL, constraints and flow of `ad7d368`, with the views and
 figures of run 25. Run 25 is `make signoff NUM_CORES=8` from a clean clone of `ad7d368`. It ended in 2 h 24 min with
@@ -43,59 +67,47 @@ The locked testbench passes unchanged on release 1.1's RTL and netlists: ten run
 latency (105 in release 1.0, limit 112), mutants 26 of 30 and 18 of 20 in control, line and branch coverage 99.9% and
 99.4% (run 25). `make ci` passed from clean clones of `ad7d368` (8 min 49 s beside run 25) and `2191f2d` (10 min 0 s beside three DRC runs).
 
-**Release 1.2** is in progress on main and is not signed off. It recovers power in the same outline with the same
-function (Design Plan, section 9): every macro clock pin has a clock gate of its own on the macro's port enable, the
-state store's register groups are gated instead of held by multiplexers, and the scan chains are stitched again along
-the balanced clock tree. Run 29, `make signoff NUM_CORES=8` from a clean clone of `dafd9b0`, ended `SIGNOFF FAIL` with
-27 checks passed: `rebuilt` and `record` fail because the committed views and record are still release 1.1's, and
-`clocks` fails on one register, `u_bcast_pipe.stage1_valid_q`, whose clock pin has an 80.1 ps edge at TT against 60 ps
-(`runs/29_power_signoff.rst`, `signoff/pending`). The fix that followed (`825cafd`, a tree buffer beside such a register) was judged at the tree step only. Every own check of that run passed, `make check-scan-hold` included.
-Release 1.2's goals are met in run 29: 57.50 mW (goal 85.0), 61,093 placed cells (goal 62,000) and 46 hold buffers on
-scan data inputs (goal 600). The power audit of release 1.1 behind these changes is plan sections 9.1 to 9.7, their
-design review is section 2 of `doc/design_review.rst`, and the new extra benches (the gates, and the workload at seeds 2
-and 3) and `make seeds` (run 27) are in `doc/verification.rst`. Main therefore does not rebuild release 1.1: check out
-`3d091e6` for it.
-
 **Release 1.0** of `fdl_unit` is commit `34b308a` (flow and RTL of `80ba0d4`, figures of run 19). On run 19's database,
 `signoff run --release` ended `SIGNOFF PASS fdl_unit: 30 passed; not applicable: frozen, antenna, levels, faults`. Run 21
 rebuilt it with `make signoff NUM_CORES=8` from a clean clone of `11dbda5`, whose flow and RTL equal `34b308a`'s, with
 every figure equal to run 19's (`runs/21_release_rebuild.rst`). To rebuild release 1.0, check out `11dbda5` and run
 `make signoff`.
 
-The table gives the specification's limits and release 1.1's targets (goals in `signoff/fdl_unit.toml` and the own
-check `make check-port-slack`) with the figures of both releases. Release 1.2's figures so far are those of run 29 above.
+The table gives the specification's limits and the releases' targets (goals in `signoff/fdl_unit.toml`, release 1.2's
+now, and the own checks `make check-port-slack` and `make check-scan-hold`) with the figures of the three releases.
 
-| Target | Specification or goal | Release 1.0 (`80ba0d4`, run 19; run 21 equal) | Release 1.1 (`ad7d368`, run 25) |
-|---|---|---|---|
-| Lines per timestep (`+test=workload`) | at least 8 | 8 | 8 |
-| Line latency (`+test=workload`) | at most 112 cycles | 105 cycles | 109 cycles |
-| Mutants caught | 26 of 30, 14 of 20 in control | 90% and 95% in control | 86.7% and 90% |
-| Line and branch coverage | 90% | 99.9% and 99.7% | 99.9% and 99.4% |
-| Placed cells in the final database (release 1.1) | at most 66,000 | 75,886 | 64,184 |
-| Power, workload at TT (release 1.1) | at most 89.0 mW | 91.44 mW: macros 63.37 (30 of it fixed), clock tree 8.57, registers 8.41, combinational 11.08 | 88.09 mW: macros 63.37, clock tree 7.01, registers 6.92, combinational 10.80 |
-| Setup slack of every port group at SS (release 1.1) | at least 30 ps | `hist_*` 4.1 ps (`hist_ready`), `smp_*` 54.4, `scan_*` 189.0, `bcast_*` 266.9 | `smp_*` 44.5 ps (`rst_n` to `smp_ready`), `hist_*` 54.3, `scan_*` 209.3, `bcast_*` 221.0 |
-| Setup slack, routed, both modes, SS | 0 ps | +4.08 ps in `func`, +6.69 ns in `shift` | +12.60 ps in `func`, +6.71 ns in `shift` |
-| Hold slack, routed, both modes, all corners | 0 ps | +5.46 ps (FF), +13.6 ps (TT), +18.7 ps (SS) | +4.77 ps (FF), +12.2 ps (TT), +12.4 ps (SS) |
-| Timing exceptions (`exceptions`, `excepted_endpoints`) | no false path, multicycle path or delay override | 2 and 0 (`runs/signoff.csv` of `34b308a`) | 2 and 0: the two are the `set_case_analysis` of `scan_en` (0 in `constraints/func.sdc`, 1 in `constraints/shift.sdc`), which sign-off counts as exceptions; no path exception stands in either mode, so no endpoint is excepted (run 25's sign-off report) |
-| Slew, both modes (SDC limit) | at most 320 ps | no pin over the limit | no pin over the limit |
-| DRC, LVS, router markers | none | 0 violations, LVS pass, 0 markers | 0 violations, LVS pass, 0 markers |
-| Static IR drop per rail | at most 3% | 2.11% on VDD, 1.75% on VSS, estimate on typical SRAM views | 2.11% on VDD, 1.75% on VSS, estimate on typical SRAM views |
-| Clock skew and insertion at SS (plan) | 30 ps, 300 ps | 27.2 ps and 289.7 ps latest, own check on the routed database | 26.3 ps and 283.6 ps latest, own check on the routed database |
-| Outline | die 240.084 x 160.650 um, frozen at 53% | 53.09% at the start | same die, 50.78% at the start |
-| SLVT share of cells | at most 32% | 4.95% | 5.10% |
-| Slice, scan shift (8 chains), four-state, floorplan checks | pass | pass | pass |
+| Target | Specification or goal | Release 1.0 (`80ba0d4`, run 19; run 21 equal) | Release 1.1 (`ad7d368`, run 25) | Release 1.2 (`030d560`, run 30) |
+|---|---|---|---|---|
+| Lines per timestep (`+test=workload`) | at least 8 | 8 | 8 | 8 |
+| Line latency (`+test=workload`) | at most 112 cycles | 105 cycles | 109 cycles | 109 cycles |
+| Mutants caught | 26 of 30, 14 of 20 in control | 90% and 95% in control | 86.7% and 90% | 86.7% and 100% by the locked bench alone (survivors 0 and 18 in the lanes, listed misses) |
+| Line and branch coverage | 90% | 99.9% and 99.7% | 99.9% and 99.4% | 99.9% and 99.4% |
+| Placed cells in the final database | 1.1: at most 66,000; 1.2: at most 62,000 | 75,886 | 64,184 | 61,150 |
+| Power, workload at TT | 1.1: at most 89.0 mW; 1.2: at most 85.0 mW | 91.44 mW: macros 63.37 (30 of it fixed), clock tree 8.57, registers 8.41, combinational 11.08 | 88.09 mW: macros 63.37, clock tree 7.01, registers 6.92, combinational 10.80 | 57.54 mW: macros 34.51 (30 of it fixed), clock tree 6.17, registers 6.04, combinational 10.83 |
+| Setup slack of every port group at SS (from release 1.1) | at least 30 ps | `hist_*` 4.1 ps (`hist_ready`), `smp_*` 54.4, `scan_*` 189.0, `bcast_*` 266.9 | `smp_*` 44.5 ps (`rst_n` to `smp_ready`), `hist_*` 54.3, `scan_*` 209.3, `bcast_*` 221.0 | `hist_*` 42.4 ps (`hist_ready` to `output_beat_q`), `smp_*` 49.6, `scan_*` 194.7, `bcast_*` 216.9 |
+| Setup slack, routed, both modes, SS | 0 ps | +4.08 ps in `func`, +6.69 ns in `shift` | +12.60 ps in `func`, +6.71 ns in `shift` | +15.15 ps in `func`, +6.69 ns in `shift` |
+| Hold slack, routed, both modes, all corners | 0 ps | +5.46 ps (FF), +13.6 ps (TT), +18.7 ps (SS) | +4.77 ps (FF), +12.2 ps (TT), +12.4 ps (SS) | +5.30 ps (FF), +16.6 ps (TT), +24.7 ps (SS) |
+| Timing exceptions (`exceptions`, `excepted_endpoints`) | no false path, multicycle path or delay override | 2 and 0 (`runs/signoff.csv` of `34b308a`) | 2 and 0: the two are the `set_case_analysis` of `scan_en` (0 in `constraints/func.sdc`, 1 in `constraints/shift.sdc`), which sign-off counts as exceptions; no path exception stands in either mode, so no endpoint is excepted (run 25's sign-off report) | 2 and 0, the same two |
+| Slew, both modes (SDC limit) | at most 320 ps | no pin over the limit | no pin over the limit | no pin over the limit; worst clock pin 31.9 ps at TT (bar 60) |
+| DRC, LVS, router markers | none | 0 violations, LVS pass, 0 markers | 0 violations, LVS pass, 0 markers | 0 violations, LVS pass, 0 markers |
+| Static IR drop per rail | at most 3% | 2.11% on VDD, 1.75% on VSS, estimate on typical SRAM views | 2.11% on VDD, 1.75% on VSS, estimate on typical SRAM views | 0.84% on VDD, 0.64% on VSS, estimate on typical SRAM views |
+| Clock skew and insertion at SS (plan) | 30 ps, 300 ps | 27.2 ps and 289.7 ps latest, own check on the routed database | 26.3 ps and 283.6 ps latest, own check on the routed database | 24.8 ps and 291.1 ps latest, own check on the routed database |
+| Outline | die 240.084 x 160.650 um, frozen at 53% | 53.09% at the start | same die, 50.78% at the start | same die, 50.40% at the start |
+| SLVT share of cells | at most 32% | 4.95% | 5.10% | 5.52% |
+| Slice, scan shift (8 chains), four-state, floorplan checks | pass | pass | pass | pass |
 
 Hold buffers: release 1.0's final database has 6,378, half of them in front of scan data inputs, all BUFx2 (run 21);
-release 1.1's has 3,842, 2,436 of them on scan data inputs (run 25, `make hold-classes`).
+release 1.1's has 3,842, 2,436 of them on scan data inputs (run 25, `make hold-classes`); release 1.2's has 1,451, 48 of
+them on scan data inputs (run 30; goal at most 600, `make check-scan-hold`).
 
-What is closed: releases 1.0 and 1.1 as above, each with its hand-off views (GDS, LEF, SS and FF Liberty, netlist,
-SPEF, standalone SDC of each mode), pin order and integration notes (`doc/integration.rst`, release 1.1's figures from
-run 25). What is open: release 1.2, whose run 29 misses the clock-pin slew bar at one register and has no views,
-record or integration notes of its own yet; the output register `output_beat_q` (0.10 mW, left ungated because its
-enable carries `hist_ready`, plan section 9.8); the local route for an ECO round that adds cells (runs 13 and 14;
-`make eco` is not in `make signoff`); and the lane, staging and sequencer savings that plan section 10 names but the
-revision does not make. The DRC deck of sign-off runs
-on 85 of the die's 425 windows a draw (three more draws on run 25's build passed), and the kit has no antenna rules.
+What is closed: releases 1.0, 1.1 and 1.2 as above, each with its hand-off views (GDS, LEF, SS and FF Liberty,
+netlist, SPEF, standalone SDC of each mode), pin order and integration notes (`doc/integration.rst`, release 1.2's
+figures from run 30). What is open: the output register `output_beat_q` (0.10 mW, left ungated because its enable
+carries `hist_ready`, plan section 9.8); the two surviving lane mutants 0 and 18 of the locked bench's draw
+(`doc/verification.rst`); the local route for an ECO round that adds cells (runs 13 and 14; `make eco` is not in `make
+signoff`); and the lane, staging and sequencer savings that plan section 10 names but no release makes. The DRC deck of
+sign-off runs on 85 of the die's 425 windows a draw (three more draws on run 25's build passed; no extra draw was run on
+release 1.2), and the kit has no antenna rules.
 
 Earlier builds are in `runs/index.rst`. The IR-drop pictures are `runs/ir_run06.png` and `runs/ir_run08.png`.
 
@@ -143,7 +155,8 @@ detailed route (neither is local on the whole block yet, runs 13 and 14), and
 IR_RUN=build/signoff/NAME/ir` for the IR-drop map of a sign-off run, and `make bumps` for the IR feed points of the
 grid.
 
-Build times depend on what else runs. Run 25 (release 1.1, eight threads) took 2 h 24 min in all at 27.2 GB, beside a
+Build times depend on what else runs. Run 30 (release 1.2, eight threads) took 2 h 31 min in all at 26.8 GB, with 1 h 35
+min in detailed routing and only small probes beside it. Run 25 (release 1.1, eight threads) took 2 h 24 min in all at 27.2 GB, beside a
 CI run and small analysis sessions, with 1 h 29 min in detailed routing. Run 21 (release 1.0's flow, eight threads) reached the end of detailed routing in
 2 h 09 min, with routing-window, tree-step and synthesis runs of four to six threads beside it, and detailed routing
 itself took 1 h 37 min at 28.8 GB; the ECO round, views, sign-off and own checks took 34 min more. Run 19, beside two
