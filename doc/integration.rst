@@ -302,7 +302,8 @@ groups at SS and FF, the hold buffers in front of scan data inputs, the floorpla
 order file), the read-back of the LEF and both Liberty views, the views' SPEF against sign-off's, and the four-state
 reset check.
 
-Sign-off does not cover every layout rule. The DRC deck ran on 85 of the die's 425 windows, LVS traced the GDS's metal
+Sign-off does not cover every layout rule. The DRC deck ran on 85 of the die's 425 windows a draw (five draws on run
+30's build, all clean), LVS traced the GDS's metal
 and vias to the cells' pins without extracting devices, and no antenna check was run, because the kit has no antenna
 rules. Not yet run: the timing of abutted units through the broadcast, a chip tree balanced to the insertion delay in the
 views, and any check of the chip's bump map against the block's straps.

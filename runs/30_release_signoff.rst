@@ -178,5 +178,6 @@ ended::
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS fdl_unit: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Release 1.2 is therefore ``a4441f4``. The DRC deck ran on 85 of the die's 425 windows, as in every run, and no further
-draw was run on this build.
+Release 1.2 is therefore ``a4441f4``. The DRC deck runs on 85 of the die's 425 windows a draw. Four more draws on run
+30's build (``signoff run --only drc --seed`` 2, 3, 4 and 5, each with its own ``--out``) passed as well. How many
+distinct windows the five draws cover was not counted.

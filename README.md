@@ -106,8 +106,8 @@ figures from run 30). What is open: the output register `output_beat_q` (0.10 mW
 carries `hist_ready`, plan section 9.8); the two surviving lane mutants 0 and 18 of the locked bench's draw
 (`doc/verification.rst`); the local route for an ECO round that adds cells (runs 13 and 14; `make eco` is not in `make
 signoff`); and the lane, staging and sequencer savings that plan section 10 names but no release makes. The DRC deck of
-sign-off runs on 85 of the die's 425 windows a draw (three more draws on run 25's build passed; no extra draw was run on
-release 1.2), and the kit has no antenna rules.
+sign-off runs on 85 of the die's 425 windows a draw (three more draws on run 25's build passed, and four more,
+`--seed` 2 to 5, on run 30's build), and the kit has no antenna rules.
 
 Earlier builds are in `runs/index.rst`. The IR-drop pictures are `runs/ir_run06.png` and `runs/ir_run08.png`.
 
