@@ -87,6 +87,10 @@ Run    Commit    Stage reached                               WNS      TNS      H
                  flow: clocks met, failed only on its stale
                  pending row; release 1.2 (``a4441f4``)
                  signed off on its database
+31     a4441f4   clean ``make signoff`` at release 1.2's     +12.5    0        +5.2    0         0       61,150  n/a
+                 views: SIGNOFF FAIL on rebuilt alone, the
+                 global route differs from run 30's in one
+                 net's guides
 =====  ========  ==========================================  =======  =======  ======  ========  ======  ======  =========
 
 Records:
@@ -130,3 +134,5 @@ Records:
 - ``29_power_signoff.rst``: the first full sign-off of release 1.2's RTL; goals met, one clock pin over the slew bar.
 - ``30_release_signoff.rst``: the release 1.2 run; the lone tree sink gets its own buffer, and the clock pins meet the
   slew bar.
+- ``31_release_repeat.rst``: release 1.2 repeated from its commit; the global route does not repeat, and the rebuilt
+  Liberty views differ.

@@ -23,8 +23,12 @@ record. Every own check passed. With run 30's views in `views/` and the three pe
 --record` on its build ended `SIGNOFF PASS fdl_unit: 29 passed`, and those files were committed as `a4441f4`.
 On run 30's build at `a4441f4`, `signoff run --release` ended `SIGNOFF PASS fdl_unit: 30 passed; not
 applicable: frozen, antenna, levels, faults` (`runs/30_release_signoff.rst`). `a4441f4` differs from `030d560` only in
-the committed views, `runs/signoff.csv` and `signoff/pending`. To rebuild release 1.2, check out `a4441f4` and run `make signoff`; a repeat of that from a clean clone (run 31) had
-not ended at this commit.
+the committed views, `runs/signoff.csv` and `signoff/pending`. Run 31, `make signoff NUM_CORES=8` from a clean clone of `a4441f4`, ended `SIGNOFF FAIL` with 29 checks passed and
+`rebuilt` failed: the flow did not repeat exactly. Its stages up to the clock tree equal run 30's, but its global route
+gave one net one more guide, so detailed routing differed and the rebuilt Liberty views differ from the committed ones by
+up to about 5 ps (LEF equal; every main figure within 2% of run 30's, `runs/31_release_repeat.rst`). `rebuilt` is in
+`signoff/pending` until the global route repeats, so `make signoff` at `a4441f4` rebuilds release 1.2's design but
+not its committed views exactly.
 
 Against release 1.1, release 1.2 draws 57.54 mW for the workload at TT against 88.09 mW (goal 85.0), of which 28.86 mW
 is the macro clock gating, an estimate on the kit's abstract macro views; it has 61,150 placed cells against 64,184
