@@ -126,6 +126,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = flow/grt_layers.tcl
 
+# Detailed routing runs on a fixed 14 threads of the 15-core build machine
+# (flow/route_threads.tcl); the other stages take NUM_CORES
+export FDL_ROUTE_THREADS    = 14
+export PRE_DETAIL_ROUTE_TCL = flow/route_threads.tcl
+
 # A violation report after every detailed-route pass, so that the map can be
 # read from the first pass on; the other arguments are the flow's defaults
 export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
