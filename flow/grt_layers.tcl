@@ -4,16 +4,17 @@
 # ---------------------------------------------------------------------------
 
 # The stage runs on one thread. With eight, its database did not repeat: from
-# one tree database, runs side by side gave three different results (runs
-# 30 to 32 and scratch runs of the stage), though the access points, the
-# netlist, the placement and the guides written after each step were the same
-# until the end. The stage's pin access runs on all threads, and what it leaves
-# in memory orders the access points that the incremental global routes after
-# repair add: a run of the later steps from a database that already held the
-# access points, with pin access left out, repeated at eight threads, and one
-# that ran pin access again on that database did not. With one thread, two
-# runs of the stage side by side gave the same database. Pin access then takes
-# about 20 minutes instead of 4.
+# one tree database, six runs (runs 30 to 32 and scratch runs of the stage)
+# gave three different databases. Three scratch runs wrote the access points,
+# netlist, placement and guides after each step, and those were the same in
+# all three; their final databases differed only in the order of access
+# points. In another run one net's guides differed as well. The stage's pin
+# access runs on all threads, and what it leaves in memory orders the access
+# points that the incremental global routes after repair add: the later
+# steps, run from a database that already held the access points with pin
+# access left out, repeated at eight threads, and with pin access run again
+# they did not. With one thread, two runs of the stage side by side gave the
+# same database. Pin access then takes about 20 minutes instead of 4.
 set_thread_count 1
 
 # The stock setting (0.25 on M2 to M7) left M2 at 39% and M3 at 33% of their
