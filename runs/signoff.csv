@@ -6,10 +6,10 @@ fdl_unit,core_area_um2,37708.6
 fdl_unit,die_area_um2,38569.5
 fdl_unit,excepted_endpoints,0
 fdl_unit,exceptions,2
-fdl_unit,hold_slack_ns,0.005304
+fdl_unit,hold_slack_ns,0.005191
 fdl_unit,period_ns,1
-fdl_unit,power_mw,57.544
-fdl_unit,setup_slack_ns,0.015147
+fdl_unit,power_mw,57.5359
+fdl_unit,setup_slack_ns,0.012533
 fdl_unit,synth_cells,57844
 fdl_unit,timed_endpoints,39476
-fdl_unit,wire_length_um,530088
+fdl_unit,wire_length_um,530120
