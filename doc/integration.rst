@@ -8,8 +8,9 @@ Yellowtail-FDL Integration Notes
 ``fdl_unit`` is a flat ASAP7 hard block, clocked at 1.0 GHz, of which the simulator chip carries 16 beside its
 network-solver tiles. It holds 61,150 placed standard cells and eight SRAM macros in a band along its north edge. Its
 signal pins sit on the south, west and east edges, and its supply pins are M9 straps. These notes describe release 1.2,
-commit ``a4441f4``. Their figures come from run 30, ``make signoff`` from a clean checkout of commit ``030d560`` (the
-release's RTL, constraints and flow), and are read from its eco database, its views and its sign-off run.
+commit ``ddb35b6``. Their figures come from run 33, ``make signoff`` of commit ``5997dd6`` (the release's RTL,
+constraints and flow), and are read from its eco database, its views and its sign-off run; run 34, a clean
+``make signoff`` of ``76b8375``, rebuilt the same views byte for byte and gave the same figures.
 
 Release 1.2 keeps release 1.1's pins, port budgets, outline, floorplan, supplies and function. For the chip, it changes
 the following: the unit draws 57.54 mW for the workload at TT against 88.09 mW (Design Plan, section 9.9); each macro's
@@ -78,16 +79,16 @@ than 40 um from the buffer of a net between tree levels gets a BUFx12 of its own
 =======================================  ===========================  ==========================================
 Figure                                   Value                        Source
 =======================================  ===========================  ==========================================
-mean clock arrival at the registers, SS  259.9 ps                     sign-off, run 30
-mean clock arrival at the registers, TT  198.4 ps                     sign-off, run 30
-mean clock arrival at the registers, FF  164.5 ps                     sign-off, run 30
-clock skew, SS                           24.6 ps                      sign-off, run 30
-skew of the port registers               12.4 ps                      sign-off, run 30
-worst clock pin slew, TT                 31.9 ps                      sign-off, run 30
-register arrivals, SS, late derate       266.3 to 291.1 ps            ``make check-clock-tree``, run 30
-macro clock pins, SS, late derate        271.3 to 288.9 ps            ``make check-clock-tree``, run 30
-clock tree path in the SS view           218.9 to 276.8 ps            ``fdl_unit_ss.lib``, run 30
-clock tree path in the FF view           142.4 to 181.1 ps            ``fdl_unit_ff.lib``, run 30
+mean clock arrival at the registers, SS  260.2 ps                     sign-off, run 33
+mean clock arrival at the registers, TT  198.6 ps                     sign-off, run 33
+mean clock arrival at the registers, FF  164.6 ps                     sign-off, run 33
+clock skew, SS                           24.1 ps                      sign-off, run 33
+skew of the port registers               12.5 ps                      sign-off, run 33
+worst clock pin slew, TT                 31.8 ps                      sign-off, run 33
+register arrivals, SS, late derate       267.3 to 292.1 ps            ``make check-clock-tree``, run 33
+macro clock pins, SS, late derate        271.4 to 288.9 ps            ``make check-clock-tree``, run 33
+clock tree path in the SS view           219.9 to 277.2 ps            ``fdl_unit_ss.lib``, run 33
+clock tree path in the FF view           142.3 to 182.4 ps            ``fdl_unit_ff.lib``, run 33
 =======================================  ===========================  ==========================================
 
 Every port budget counts from the mean clock arrival at the unit's registers. The chip must therefore balance each unit's
@@ -95,8 +96,8 @@ Every port budget counts from the mean clock arrival at the unit's registers. Th
 path of ``clk``), so that the unit's port registers are clocked
 together with the solver's registers and with the neighbouring units. Note that the insertion falls by 95 ps from SS to
 FF, which the chip tree must follow at both corners, and that it is about 6 ps longer at SS than in release 1.1 (254.2 ps
-in run 25), so a chip tree balanced to release 1.1's views must be balanced again. The routed tree of run 30 meets the
-plan's targets at SS on the project's own check, with its latest register at 291.1 ps against 300 ps of insertion and
+in run 25), so a chip tree balanced to release 1.1's views must be balanced again. The routed tree of run 33 meets the
+plan's targets at SS on the project's own check, with its latest register at 292.1 ps against 300 ps of insertion and
 24.8 ps of skew against 30 ps.
 
 A macro's clock edge reaches it only in a cycle in which its port enable is set, or while ``scan_en`` is 1. Its read data
@@ -141,8 +142,8 @@ Ports                                          Dir    ``func`` (1.000 ns)    ``s
 The unit has eight scan chains from ``scan_in[k]`` to ``scan_out[k]``, with 9,001 scan flops in all. They are stitched
 by location after global placement and stitched again once the clock tree is built, so that neighbours in a chain share a
 leaf buffer or a clock gate where the chain lengths allow (``flow/scan_restitch.tcl``). That leaves 48 hold buffers in
-front of scan data inputs in run 30, against 2,436 in release 1.1. The scan flops pass their data on from QN, so a chain
-inverts when it holds an odd number of flops. The chains of run 30 are listed below, as traced on its routed eco database
+front of scan data inputs in run 33 (48 in run 30), against 2,436 in release 1.1. The scan flops pass their data on from QN, so a chain
+inverts when it holds an odd number of flops. The chains of run 33 are listed below, as traced on its routed eco database
 and shifted in simulation (``make check-scan-shift``).
 
 =====  =======  ===============
@@ -160,15 +161,15 @@ Chain  Flops    Data at output
 
 ``scan_en`` must be 0 in functional operation and 1 during shift, at 100 MHz. It reaches the scan enable of every flop and
 the test enable of every clock gate, the macros' gates among them, so shift reaches every register and clocks every
-macro. The chain order follows the placement and the tree, so the lengths and inversions above hold for the run 30
-layout only and must be taken again from each new layout. The chip can
+macro. The chain order follows the placement and the tree, so the lengths and inversions above hold for the layout
+of runs 30 and 33 (the same placement) only and must be taken again from each new layout. The chip can
 concatenate chains, and a concatenated chain inverts when its parts hold an odd number of flops in all.
 
 8 Supplies
 ==========
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are the M9 straps, 2 um wide, which run from
-y = 1.071 to 159.579 um. The grid of run 30 is given below; the bump centres are those of ``flow/bump_plan.tcl``.
+y = 1.071 to 159.579 um. The grid of run 33 is given below; the bump centres are those of ``flow/bump_plan.tcl``.
 
 =====  ==================================================  ===========================================
 Layer  Straps                                              Position
@@ -191,7 +192,7 @@ Each bump is a 16 um pad on M9 centred on the crossing of its rail's strap pairs
 bumps. The analysis feeds the grid at points every 2 um along each M9 strap of the rail under each pad
 (``signoff/fdl_unit.bumps.toml``, written by ``make bumps``, 270 points for ``VDD`` and 310 for ``VSS``), with the
 macro powers of the specification (6 mW per ring macro, 4 mW for the coefficient macro, 2 mW per state macro). The drop
-of run 30 is 0.84% on ``VDD`` and 0.64% on ``VSS``, at a workload power of 57.54 mW at TT (2.11% and 1.75% at 88.09 mW
+of run 33 is 0.84% on ``VDD`` and 0.64% on ``VSS``, at a workload power of 57.54 mW at TT (2.11% and 1.75% at 88.09 mW
 in run 25). Both are worst at the state-store column beside ``state_ram_1``, at (165.1, 101.3 um) on ``VDD`` and at the
 BUFx12 after its write gate (164.9, 122.6 um) on ``VSS``.
 
@@ -233,9 +234,9 @@ TT      0.70 V, 25 C                the only view of the SRAM macros, used at SS
                                     derate of 10%
 ======  ==========================  ==============================================================
 
-The committed LEF and Liberty views come from the eco database of run 30 and were built by its ``make views``, one
-corner a session and from an SDC without a driving cell, and their read-back checks passed. With them committed,
-sign-off on run 30's build held them equal to the rebuilt ones.
+The committed LEF and Liberty views come from the eco database of run 33 and were built by its ``make views``, one
+corner a session and from an SDC without a driving cell, and their read-back checks passed. Run 34, a clean ``make signoff``
+of ``76b8375``, which holds them, rebuilt them byte for byte, and its sign-off's ``rebuilt`` check passed.
 
 10 Slice Placement and Check
 ============================
@@ -274,7 +275,7 @@ broadcast stage 1       ``stage1_data_q``, ``stage1_valid_q``                   
 broadcast stage 2       ``stage2_data_q``, ``stage2_valid_q``                       2 from x = 236.304 westward  257
 ======================  ==========================================================  ===========================  ======
 
-The check passed on the routed eco database of run 30 with 3,398 sliced flops, 457 in each lane, 142 in the
+The check passed on the routed eco database of run 33 with 3,398 sliced flops, 457 in each lane, 142 in the
 interpolator and 257 in each broadcast stage.
 
 11 Estimates
@@ -282,28 +283,26 @@ interpolator and 257 in each broadcast stage.
 
 The SRAM macros have a typical view only, so every figure that rests on their timing is an estimate. These are the setup
 and hold slack of the paths that start or end at a macro pin, at SS and FF, and the arrivals at the macro clock pins
-(271.3 to 288.9 ps at SS with the late derate in run 30, ``make check-clock-tree``), which enter the block's skew. The
+(271.4 to 288.9 ps at SS with the late derate in run 33, ``make check-clock-tree``), which enter the block's skew. The
 IR drop rests on the macro powers of the specification, which are estimates too. The workload power of the macros
-(4.51 mW modelled in run 30, 33.37 mW in run 25) rests on the kit's abstract views, which charge each clock edge the
+(4.51 mW modelled in runs 30 and 33, 33.37 mW in run 25) rests on the kit's abstract views, which charge each clock edge the
 same whatever the enables and have no standby state, so the saving from the macro clock gates is an estimate. The port arcs of the views do not rest
 on the macros, because no input port reaches a macro data pin and no macro output reaches an output port through logic
-alone in the routed netlist of run 30.
+alone in the routed netlist of run 33.
 
 12 What Was Not Checked
 =======================
 
-Run 30 ran ``make signoff`` to its end. Its sign-off judged the eco database, and 27 checks passed, among them setup and
-hold of both modes at SS, TT and FF, clocks (with every clock pin's slew within its bar), routing, DRC, LVS, static IR
-drop and the workload power. ``clocks`` failed there only on the pending row that still named it, and ``rebuilt`` and
-``record`` stayed open, because they compared with the views and figures of release 1.1. With run 30's views and figures
-committed and the pending rows dropped, ``signoff run --release`` on the same build ended ``SIGNOFF PASS fdl_unit: 30 passed; not applicable: frozen, antenna, levels, faults``. The project's
-own checks passed on the same database: scan shift through all eight chains, slices, SLVT share, clock tree, the port
-groups at SS and FF, the hold buffers in front of scan data inputs, the floorplan check (with all 793 pins held to the pin
-order file), the read-back of the LEF and both Liberty views, the views' SPEF against sign-off's, and the four-state
-reset check.
+Run 34 ran ``make signoff`` from a clean clone of ``76b8375`` to its end and ended ``SIGNOFF PASS fdl_unit: 30 passed; not applicable: frozen, antenna, levels, faults``.
+Its sign-off judged the eco database: setup and hold of both modes at SS, TT and FF, clocks (with every clock pin's slew
+within its bar), routing, DRC, LVS, static IR drop, the workload power, the rebuilt views and the record. ``signoff run
+--release`` at ``ddb35b6`` on the same build ended ``SIGNOFF PASS fdl_unit: 30 passed; not applicable: frozen, antenna, levels, faults``. The project's own checks passed on the same database: scan
+shift through all eight chains, slices, SLVT share, clock tree, the port groups at SS and FF, the hold buffers in front
+of scan data inputs, the floorplan check (with all 793 pins held to the pin order file), the read-back of the LEF and
+both Liberty views, the views' SPEF against sign-off's, and the four-state reset check.
 
 Sign-off does not cover every layout rule. The DRC deck ran on 85 of the die's 425 windows a draw (five draws on run
-30's build, all clean), LVS traced the GDS's metal
+30's build, all clean; and one draw in each of the sign-off runs of runs 33 and 34), LVS traced the GDS's metal
 and vias to the cells' pins without extracting devices, and no antenna check was run, because the kit has no antenna
 rules. Not yet run: the timing of abutted units through the broadcast, a chip tree balanced to the insertion delay in the
 views, and any check of the chip's bump map against the block's straps.

@@ -40,7 +40,8 @@ wire length                         530,088 um          530,120 um
 So the flow does not repeat exactly at a fixed thread count, as it did for runs 25 and 26. The difference enters at
 global route, and the stages before it repeat. Release 1.2 stays ``a4441f4``, signed off on run 30's build
 (``runs/30_release_signoff.rst``). ``rebuilt`` is in ``signoff/pending`` until the global route repeats. Not done:
-finding which step of the global-route stage makes the extra guide.
+finding which step of the global-route stage makes the extra guide. (Found later, in run 32: the stage's pin access on eight threads,
+``runs/32_global_route_repeat.rst``.)
 
 Every own check of run 31 passed: scan shift of the eight chains (1,125 flops in chains 0 to 6, 1,126 in chain 7, no wrong
 bit), ``make check-scan-hold`` (48 of 1,451, limit 600), slices, SLVT, clock tree (registers 267.3 to 292.1 ps, spread

@@ -91,6 +91,16 @@ Run    Commit    Stage reached                               WNS      TNS      H
                  views: SIGNOFF FAIL on rebuilt alone, the
                  global route differs from run 30's in one
                  net's guides
+32     4a39767   global route of a clean ``make signoff``,   n/a      n/a      n/a     0         n/a     n/a     n/a
+                 stopped: a third global-route database;
+                 scratch runs of the stage find the cause
+33     5997dd6   ``make signoff`` from run 32's tree         +12.5    0        +5.2    0         0       61,150  19,896
+                 database and a one-thread global route:
+                 SIGNOFF OPEN on rebuilt alone (run 30's
+                 views); its views committed as ``76b8375``
+34     76b8375   clean ``make signoff`` of the commit with   +12.5    0        +5.2    0         0       61,150  19,896
+                 run 33's views: SIGNOFF PASS, views equal
+                 byte for byte; release 1.2 (``ddb35b6``)
 =====  ========  ==========================================  =======  =======  ======  ========  ======  ======  =========
 
 Records:
@@ -136,3 +146,7 @@ Records:
   slew bar.
 - ``31_release_repeat.rst``: release 1.2 repeated from its commit; the global route does not repeat, and the rebuilt
   Liberty views differ.
+- ``32_global_route_repeat.rst``: why the global-route stage did not repeat (its pin access on eight threads), found by
+  scratch runs of the stage on run 32's tree database; the stage on one thread.
+- ``33_release_rebuild.rst``: release 1.2 built with the one-thread global route (run 33, which writes the views) and
+  built again from a clean clone of the commit that holds them (run 34).
