@@ -37,7 +37,10 @@ foreach output [all_outputs] {
     }
   }
 }
-set gates [lsort -unique $gates]
+# Sorted by name: the objects' handles hold their addresses, and sorting by
+# them put the region's two gates in one order in run 32 and in the other in
+# run 34 (the same placement otherwise)
+set gates [lmap name [lsort -unique [lmap inst $gates {$inst getName}]] {$block findInst $name}]
 
 if {[llength $gates] == 0} {
   utl::info FLW 975 "No gates between ports."

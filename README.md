@@ -30,6 +30,10 @@ after repair (`runs/32_global_route_repeat.rst`). From `5997dd6` the stage runs 
 and detailed routing on a fixed 14 threads whatever `NUM_CORES` gives the other stages (`flow/route_threads.tcl`).
 Run 33 built that flow from run 32's tree database (equal to runs 30 and 31's) and the one-thread global route, and its
 views were committed as `76b8375`; its routed block equals run 31's in every figure (`runs/33_release_rebuild.rst`).
+After the release, `flow/port_gates.tcl` sorts the port region's gates by name instead of by object handle, which put
+them in one order in run 32 and in the other in run 34. With it, a scratch build at `NUM_CORES=8` gave run 34's databases
+from the floorplan to detailed placement (`3_5_place_dp` `3759c31bcac7`) and was stopped there; no full build of that
+flow was run, so release 1.2 stays `ddb35b6`, and `make ci` from a clean clone with the change passed in 11 min.
 
 Against release 1.1, release 1.2 draws 57.54 mW for the workload at TT against 88.09 mW (goal 85.0), of which 28.86 mW
 is the macro clock gating, an estimate on the kit's abstract macro views; it has 61,150 placed cells against 64,184
