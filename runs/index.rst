@@ -81,8 +81,8 @@ Run    Commit    Stage reached                               WNS      TNS      H
                  tree step and global route from run 25's
                  placement (scratch)
 29     dafd9b0   ``make signoff`` of release 1.2's RTL:      +10.7    0        +4.3    0         0       61,093  19,890
-                 SIGNOFF FAIL on one clock pin's slew at TT,
-                 rebuilt and record
+                 SIGNOFF FAIL on one clock pin's slew at
+                 TT, rebuilt and record
 30     030d560   clean ``make signoff`` of release 1.2's     +15.2    0        +5.3    0         0       61,150  19,896
                  flow: clocks met, failed only on its stale
                  pending row; release 1.2 (``a4441f4``)
@@ -150,3 +150,5 @@ Records:
   scratch runs of the stage on run 32's tree database; the stage on one thread.
 - ``33_release_rebuild.rst``: release 1.2 built with the one-thread global route (run 33, which writes the views) and
   built again from a clean clone of the commit that holds them (run 34).
+
+The releases, their figures against the specification and their build times are given in ``releases.rst``.
