@@ -971,3 +971,105 @@ starting utilization   53.04%
 
 Later netlists keep this outline. The floorplan takes the core from the configuration rather than from the synthesized
 area, and the revision's netlist starts at 50.78% of it (runs 24 and 25).
+
+13 Spare Cells
+==============
+
+The layout carries spare cells in its base layers, so that a late fix, functional or timing, can be made in the metal
+layers alone. The spares are standard cells of the kit's LVT flavour, grouped in clusters that each hold one cell of
+every function a late fix in control logic needs, with their own tie cells. The clusters stand on a regular grid over
+the standard-cell area and are inserted after global placement, when every register has its place and the slice
+columns are fixed. ``flow/spare_config.tcl`` holds the grid, the mix and the distance, and ``flow/spares.tcl`` inserts
+them.
+
+13.1 Mix
+--------
+
+The mix follows the released netlist (run 34), whose control logic is built mainly of AO21 (8,072 cells), buffers,
+inverters, AND2, XNOR2, OA21, NOR2 and NAND2, with 320 ICG cells and 9,001 SDFH flops. Each cluster holds the cells
+below. An AO22 with one of the inverters on its select forms a 2:1 multiplexer, and the flop with that multiplexer
+forms a register with an enable. XOR2 with an inverter serves as XNOR2.
+
+=============  ========================  =====  ==========================================
+Function       Cell                      Count  Use in a fix
+=============  ========================  =====  ==========================================
+inverter       ``INVx2_ASAP7_75t_L``     2      inversion, inverter pair, select
+buffer         ``BUFx2_ASAP7_75t_L``     1      delay, load split
+NAND2          ``NAND2x1_ASAP7_75t_L``   1      gating, decode
+NOR2           ``NOR2x1_ASAP7_75t_L``    1      gating, decode
+AND2           ``AND2x2_ASAP7_75t_L``    1      enable qualification
+AOI21          ``AOI21x1_ASAP7_75t_L``   1      complex gate
+OAI21          ``OAI21x1_ASAP7_75t_L``   1      complex gate
+AO21           ``AO21x1_ASAP7_75t_L``    1      set or hold term
+XOR2           ``XOR2x1_ASAP7_75t_L``    1      compare, parity, polarity
+AO22           ``AO22x1_ASAP7_75t_L``    1      2:1 multiplexer with an inverter
+flop           ``DFFHQNx1_ASAP7_75t_L``  1      new state bit, register with enable
+clock gate     ``ICGx1_ASAP7_75t_L``     1      new gated group
+tie low        ``TIELOx1_ASAP7_75t_L``   2      the cluster's inputs
+=============  ========================  =====  ==========================================
+
+The flop is a plain DFFHQNx1 rather than a scan flop, so the scan scripts, which take SDFH cells only, never see it.
+A flop added by a late fix is therefore not scanned, and the chains keep their lengths.
+
+13.2 Number and Places
+----------------------
+
+The grid has a pitch of 25 um in x and 21 um in y, starting half a pitch from the core's south-west corner. Each grid
+point is moved to the nearest spot within 11 um where a cluster box of 3.0 x 1.08 um (four rows) clears the macros by
+3 um, the slice and broadcast registers by 0.5 um, the port-gate region and the core edge. A grid point with no spot is
+dropped. The four channels between macro columns that are at least 6 um wide (at x = 39.3, 82.6, 127.8 and 166.9 um)
+get a point at their centre in each grid row above the macros' lower edge, where no grid point stands within 4 um. A
+point with no placed register within 20 um is dropped, because no fix can need it. The cells of a cluster are placed
+in its box and legalized with the rest of the design in detailed placement.
+
+Every placed register must have a spare of every function within 20 um, measured from the register's centre to the
+spare's centre in a straight line. The table below gives the result of ``flow/spares.tcl`` on run 34's global
+placement, read by the check of section 13.4 before legalization. The flow's own figures come from that check on the
+routed database.
+
+=========================================  =======================
+Figure                                     Run 34's placement
+=========================================  =======================
+grid points without room, dropped          12
+points without a register in reach         20
+clusters                                   48
+spare cells (15 a cluster)                 720, 1.18% of 61,150
+largest distance, any function             18.7 um
+=========================================  =======================
+
+The farthest registers stand in the middle of the lane slices, between the clusters below and above the slice band.
+A denser grid does not bring them closer, since no cluster fits inside the band. A pitch of 26 x 22 um with a box of
+4 um gave 43 clusters and 20.0 um, because the wider box puts its cells up to 2 um farther from the point.
+
+13.3 Safety
+-----------
+
+- Every spare input is tied to one of the cluster's two TIELO cells, at most 15 pins to a tie, within the flow SDC's
+  fanout limit of 24. Outputs are left open.
+- The gates, the tie cells and the tie nets are ``dont_touch``, so repair neither sizes, buffers nor removes them.
+- The spare flops are not ``dont_touch``, because the tree builder stops on a ``dont_touch`` sink (ODB-0370). Their
+  D input is tied and their QN output open, so no timing path starts or ends at them and no repair sees them.
+- The spare flops take the clock. Their CLK pins join ``clk`` before the tree is built, so that the tree balances them
+  like every other register and a fix that uses one changes no clock net. Each costs about 1.3 uW of internal power
+  at TT (the median ungated flop with quiet data, section 9.3) and 0.49 fF of clock pin, some 0.07 mW for all of them.
+  A flop left off the clock would cost nothing, but its first use would load a leaf net of the balanced tree and be
+  judged only after the fix, and the own clock-tree check requires every register to be reached by the clock.
+- The spare clock gates do not take the clock. Their CLK, ENA and SE inputs are tied low, so GCLK is held low. A fix
+  that uses one moves registers behind it, which reworks a leaf net whatever the gate's clock input.
+- Spares join no scan chain (section 13.1), no port-gate region and no slice.
+
+13.4 Check
+----------
+
+``make check-spares`` reads the routed database and fails if the spares differ from the plan: a count by function
+against the mix, an input not driven by a tie cell of its cluster, a spare whose output has a load, a spare flop in a
+scan chain or with a clock pin off ``clk``'s tree, a spare gate resized, buffered or without ``dont_touch``, or a
+placed register farther than 20 um from the nearest spare of any function. It prints the count by function and the
+distance figures, and it fails on a database without spares (release 1.2's).
+
+13.5 Cost
+---------
+
+The spares add 720 cells (1.18%) and 90 um2 of cell area (0.24% of the core) to the starting utilization, and about
+0.45 uW of leakage at TT from the Liberty's state averages. With the flops' clock power the estimate is under 0.1 mW,
+against the 2.46 mW between release 1.2's 57.54 mW and the 60.0 mW target.
