@@ -140,10 +140,10 @@ bumps: floorplan
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
-# The flow through placement, the early sign-off and the floorplan check,
-# which is also shown failing on bad inputs, as are the flow's own checks
-# The checks on the placed database are independent of each other and each
-# runs one tool on one thread, so they run side by side. The flow's metric
+# The flow through placement, the early sign-off, the floorplan check and
+# the spare check, each also shown failing on bad inputs, as are the flow's
+# own checks. The checks on the placed database are independent of each
+# other and each runs one tool, so they run side by side. The flow's metric
 # reports, which nothing here reads, are left out of this placement; the
 # flow's own checks in its hooks still run.
 CI_FLOW_JOBS ?= 6
@@ -151,7 +151,8 @@ CI_FLOW_JOBS ?= 6
 ci-flow:
 	$(MAKE) --no-print-directory place SKIP_REPORT_METRICS=1
 	$(MAKE) --no-print-directory -j$(CI_FLOW_JOBS) --output-sync=target \
-	  check-early check-floorplan test-check-floorplan test-flow-checks
+	  check-early check-floorplan test-check-floorplan test-flow-checks check-spares test-check-spares \
+	  SPARES_ODB=$(PLACED) CHECK_DIR=$(CHECKS)/spares
 
 check-early:
 	signoff run $(SIGNOFF) --early $(PLACED)

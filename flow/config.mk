@@ -73,8 +73,11 @@ export POST_PDN_TCL          = flow/check_grid.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/slices.tcl
 export FDL_SLICE_CONFIG             = flow/slice_config.tcl
 export PRE_GLOBAL_PLACE_TCL         = flow/port_gates.tcl
-export POST_GLOBAL_PLACE_TCL        = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL        = flow/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL        = flow/check_place.tcl
+
+# Spare clusters on a grid, inserted after the stitch (Design Plan, section 13)
+export FDL_SPARE_CONFIG             = flow/spare_config.tcl
 
 # Repair buffers every net longer than 100 um (flow/wire_length.tcl): a 168 um
 # broadcast net missed the slew limit at SS once extracted (run 08)

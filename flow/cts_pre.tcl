@@ -164,9 +164,10 @@ proc place_at_centre {inst group} {
   $inst setPlacementStatus PLACED
 }
 
+# Spare clock gates are dont_touch and drive nothing (Design Plan, section 13)
 set gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm GCLK] ne "NULL" && $inst ni $macro_gates} {
+  if {[[$inst getMaster] findMTerm GCLK] ne "NULL" && $inst ni $macro_gates && ![$inst isDoNotTouch]} {
     lappend gates $inst
   }
 }

@@ -18,12 +18,13 @@ run_logged = $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
 .PHONY: check-layout test-layout-checks
 .PHONY: check-scan-shift check-scan-hold check-slices check-slvt check-clock-tree check-port-slack port-paths-ff
 .PHONY: test-check-scan-shift test-check-scan-hold test-check-slices test-check-slvt test-check-clock-tree
-.PHONY: test-check-port-slack
+.PHONY: test-check-port-slack check-spares test-check-spares
 
-check-layout: check-scan-shift check-scan-hold check-slices check-slvt check-clock-tree check-port-slack port-paths-ff
+check-layout: check-scan-shift check-scan-hold check-slices check-slvt check-clock-tree check-port-slack port-paths-ff \
+              check-spares
 
 test-layout-checks: test-check-scan-shift test-check-scan-hold test-check-slices test-check-slvt test-check-clock-tree \
-                    test-check-port-slack
+                    test-check-port-slack test-check-spares
 
 # ---------------------------------------------------------------------------
 # Scan shift
@@ -246,3 +247,37 @@ test-check-port-slack:
 	  PORT_SPEF=/nonexistent.spef CHECK_DIR=$(PORT_TEST_DIR) > $(PORT_TEST_DIR).spef.log 2>&1
 	grep -F 'No file /nonexistent.spef' $(PORT_TEST_DIR).spef.log
 	@echo "test-check-port-slack: the bad inputs failed as they must"
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# The clusters against the mix and reach of flow/spare_config.tcl, and the
+# placed cells without them against SPARES_CELL_LIMIT
+SPARES_ODB        ?= $(LAYOUT_ODB)
+SPARES_CELL_LIMIT ?= 62000
+spares_run         = SPARES_ODB=$(1) SPARES_CELL_LIMIT=$(SPARES_CELL_LIMIT) FDL_SPARE_CONFIG=flow/spare_config.tcl \
+                     $(OPENROAD_RUN) scripts/check_spares.tcl
+
+check-spares:
+	@test -f $(SPARES_ODB) || { echo "FAIL no database $(SPARES_ODB)"; false; }
+	mkdir -p $(CHECK_DIR)
+	@$(call run_logged,$(call spares_run,$(SPARES_ODB)),$(CHECK_DIR)/spares.log)
+
+# A database from before the spares must fail, and so must a resized spare,
+# an open spare input and a spare output with a load
+SPARES_TEST_DIR = $(CHECK_DIR)/test-spares
+SPARES_BARE_ODB ?= $(RESULTS)/3_2_place_iop.odb
+
+test-check-spares:
+	rm -rf $(SPARES_TEST_DIR)
+	mkdir -p $(SPARES_TEST_DIR)
+	! $(call spares_run,$(SPARES_BARE_ODB)) > $(SPARES_TEST_DIR)/bare.log 2>&1
+	grep -E '^FAIL no spare cells' $(SPARES_TEST_DIR)/bare.log
+	IN_ODB=$(SPARES_ODB) OUT_ODB=$(SPARES_TEST_DIR)/faults.odb \
+	  $(OPENROAD_RUN) tests/cases/spare_faults.tcl > $(SPARES_TEST_DIR)/edit.log 2>&1
+	! $(call spares_run,$(SPARES_TEST_DIR)/faults.odb) > $(SPARES_TEST_DIR)/faults.log 2>&1
+	grep -E '^FAIL spare_[a-z0-9]+_nand2_0 is NAND2x2_ASAP7_75t_L, the plan has NAND2x1_ASAP7_75t_L' \
+	  $(SPARES_TEST_DIR)/faults.log
+	grep -E '^FAIL spare_[a-z0-9]+_xor2_0/A is open' $(SPARES_TEST_DIR)/faults.log
+	grep -E '^FAIL spare_[a-z0-9]+_inv_0/Y drives a load' $(SPARES_TEST_DIR)/faults.log
+	@echo "test-check-spares: the bad inputs failed as they must"

@@ -37,16 +37,24 @@ file mkdir $out
 # Registers
 # ---------------------------------------------------------------------------
 # Every standard cell with a CLK input is a scan flop (it has SI), a clock
-# gate or a register that no chain can reach
+# gate, a spare flop or a register that no chain can reach. A spare flop
+# (Design Plan, section 13) stays out of the chains only while its QN is open.
 set scan_flops  0
 set clock_gates 0
+set spare_flops 0
 set plain       {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master findMTerm CLK] eq "NULL"} {
     continue
   }
-  if {[$master findMTerm SI] ne "NULL"} {
+  if {[string match spare_*_flop_* [$inst getName]] && [$master findMTerm SI] eq "NULL"} {
+    set output [$inst findITerm QN]
+    if {[$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+      fault "spare flop [$inst getName] drives [[$output getNet] getName] and is in no chain"
+    }
+    incr spare_flops
+  } elseif {[$master findMTerm SI] ne "NULL"} {
     incr scan_flops
   } elseif {[string match ICG* [$master getName]]} {
     incr clock_gates
@@ -176,7 +184,7 @@ close $order
 if {[dict size $seen] != $scan_flops} {
   fault "[expr {$scan_flops - [dict size $seen]}] of $scan_flops scan flops are on no chain"
 }
-puts "Scan flops: $scan_flops on $chains chains, $clock_gates clock gates"
+puts "Scan flops: $scan_flops on $chains chains, $clock_gates clock gates, $spare_flops spare flops"
 
 # ---------------------------------------------------------------------------
 # Netlist

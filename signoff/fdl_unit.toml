@@ -113,18 +113,20 @@ committed = "views/fdl_unit_*.lib"
 built     = "$build/views/fdl_unit_*.lib"
 
 # ---------------------------------------------------------------------------
-# Targets of release 1.2
+# Targets of release 1.3
 # ---------------------------------------------------------------------------
-# Power recovered in the frozen outline with the same function. Release 1.1
-# (run 25) has 64,184 placed cells and 88.09 mW for the workload at TT. The
-# hold buffers in front of scan data inputs (at most 600, 2,436 in run 25)
-# are the own check make check-scan-hold, and the setup slack of every port
-# group (at least 30 ps at SS) is make check-port-slack, since sign-off
-# gives no figure for either.
+# Release 1.2 (runs 33 and 34) with spare clusters in its base layers
+# (Design Plan, section 13). Release 1.2 has 61,150 placed cells and 57.54 mW
+# for the workload at TT, and the spares add cells and leakage only. The
+# placed cells without the spares (at most 62,000) and the spares' count and
+# reach are make check-spares, the hold buffers in front of scan data inputs
+# (at most 600) make check-scan-hold, and the setup slack of every port
+# group (at least 30 ps at SS) make check-port-slack, since sign-off gives
+# no figure for them.
 [[goal]]
 figure = "placed_cells"
-max    = 62000
+max    = 63000
 
 [[goal]]
 figure = "power_mw"
-max    = 85.0
+max    = 60.0
