@@ -41,7 +41,7 @@ proc tree_walk {net} {
       continue
     }
     if {[$master findMTerm SI] ne "NULL"} {
-      if {[[$iterm getMTerm] getName] eq "CLK"} {
+      if {[[$iterm getMTerm] getName] eq "CLK" && ![string match spare_* [$inst getName]]} {
         dict lappend tree_flops $net $inst
       }
       continue
@@ -66,9 +66,10 @@ tree_walk $clock_net
 # Early arrivals at FF: the clock at CLK and the launch at QN
 set flop_arrival [dict create]
 set flop_launch  [dict create]
+# Spare flops (Design Plan, section 13) stay out of the chains
 set scan_flops   0
 foreach inst [$scan_block getInsts] {
-  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SI] ne "NULL" && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }

@@ -37,12 +37,13 @@ set spare_mix {
   ao21  AO21x1_ASAP7_75t_L   1
   xor2  XOR2x1_ASAP7_75t_L   1
   ao22  AO22x1_ASAP7_75t_L   1
-  flop  DFFHQNx1_ASAP7_75t_L 1
+  flop  SDFHx1_ASAP7_75t_L   1
   icg   ICGx1_ASAP7_75t_L    1
 }
 set spare_tie_master TIELOx1_ASAP7_75t_L
 set spare_ties       2
 
-# The flops take the clock; every other input of a spare is tied low
+# The flops take the clock; every other input of a spare, the flops' scan
+# inputs too, is tied low
 set spare_clock_port clk
 set spare_prefix     spare_

@@ -413,11 +413,18 @@ proc scan_loads {net} {
   return $found
 }
 
+# A spare flop joins a chain only once a change uses it (Design Plan,
+# section 13)
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr scan_flops
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
   }
+  set output [[$inst findITerm QN] getNet]
+  if {[string match spare_*_flop_* [$inst getName]] && ($output eq "NULL" || [llength [$output getITerms]] < 2)} {
+    continue
+  }
+  incr scan_flops
 }
 
 set lengths {}

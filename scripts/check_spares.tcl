@@ -158,9 +158,6 @@ dict for {cluster members} $clusters {
         fault "$name/$pin is on [$net getName], not on a tie of its cluster"
       }
     }
-    if {$function eq "flop" && [[$inst getMaster] findMTerm SI] ne "NULL"} {
-      fault "$name is a scan flop"
-    }
   }
   dict for {function entry} $mix {
     set count [expr {[dict exists $counts $function] ? [dict get $counts $function] : 0}]

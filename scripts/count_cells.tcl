@@ -17,6 +17,7 @@ proc class_of {name} {
   if {[regexp {^(clkbuf_|sram_clock_|clock_balance|clock_lone|clkload)} $name]} { return "clock tree" }
   if {[regexp {^(input|output)[0-9]+$} $name]} { return "port buffers" }
   if {[regexp {^scan_buffer_} $name]} { return "scan port buffers" }
+  if {[regexp {^spare_} $name]} { return "spare cells" }
   if {[regexp {^(place|rebuffer|wire|clone|split|max_)[0-9_]*} $name]} { return "repair buffers" }
   return other
 }
@@ -45,7 +46,7 @@ foreach inst [$block getInsts] {
     if {[$master findMTerm CLK] ne "NULL"} { lappend queue $inst }
   } else {
     dict incr classes [class_of $name]
-    if {[$master findMTerm CLK] ne "NULL"} { puts "unnamed clocked cell $name" }
+    if {[$master findMTerm CLK] ne "NULL" && ![string match spare_* $name]} { puts "unnamed clocked cell $name" }
   }
 }
 

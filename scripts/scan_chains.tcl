@@ -37,8 +37,9 @@ file mkdir $out
 # Registers
 # ---------------------------------------------------------------------------
 # Every standard cell with a CLK input is a scan flop (it has SI), a clock
-# gate, a spare flop or a register that no chain can reach. A spare flop
-# (Design Plan, section 13) stays out of the chains only while its QN is open.
+# gate, an unused spare flop or a register that no chain can reach. A spare
+# flop (Design Plan, section 13) stays out of the chains while its QN is open
+# and is a scan flop like any other once a change uses it.
 set scan_flops  0
 set clock_gates 0
 set spare_flops 0
@@ -48,13 +49,14 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [$master findMTerm CLK] eq "NULL"} {
     continue
   }
-  if {[string match spare_*_flop_* [$inst getName]] && [$master findMTerm SI] eq "NULL"} {
-    set output [$inst findITerm QN]
-    if {[$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
-      fault "spare flop [$inst getName] drives [[$output getNet] getName] and is in no chain"
+  if {[string match spare_*_flop_* [$inst getName]]} {
+    set output [[$inst findITerm QN] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] < 2} {
+      incr spare_flops
+      continue
     }
-    incr spare_flops
-  } elseif {[$master findMTerm SI] ne "NULL"} {
+  }
+  if {[$master findMTerm SI] ne "NULL"} {
     incr scan_flops
   } elseif {[string match ICG* [$master getName]]} {
     incr clock_gates

@@ -67,7 +67,7 @@ set hops {}
 set port_hops 0
 foreach inst [$block getInsts] {
   set si [$inst findITerm SI]
-  if {$si eq "NULL" || [[$inst getMaster] findMTerm CLK] eq "NULL"} {
+  if {$si eq "NULL" || [[$inst getMaster] findMTerm CLK] eq "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   set net     [$si getNet]

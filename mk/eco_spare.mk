@@ -1,0 +1,52 @@
+# ---------------------------------------------------------------------------
+# eco_spare.mk : metal-only ECO on the spare cells
+# ---------------------------------------------------------------------------
+
+# A change (a Tcl file of eco_net, eco_gate, eco_move and eco_free, see
+# flow/eco_spares.tcl) on the released routed database of ECO_SPARE_FROM:
+# each new gate takes the nearest free spare of its function, only the
+# changed nets are routed, with every other wire held, and the result is a
+# flow variant of its own with its final report, GDS and views. Sign-off
+# judges it with signoff/fdl_unit_eco.toml, whose frozen check starts at the
+# released database:
+#   make eco-spare ECO_SPARE_CHANGE=tests/cases/eco_hold_buffers.tcl
+#   make eco-spare-signoff
+ECO_SPARE_FROM     ?= $(BUILD)/results/asap7/fdl_unit/eco
+ECO_SPARE_CHANGE   ?=
+ECO_SPARE_VARIANT  ?= spare
+ECO_SPARE_THREADS  ?= 8
+ECO_SPARE_RESULTS   = $(BUILD)/results/asap7/fdl_unit/$(ECO_SPARE_VARIANT)
+ECO_SPARE_LOGS      = $(BUILD)/logs/asap7/fdl_unit/$(ECO_SPARE_VARIANT)
+ECO_SPARE_REPORTS   = $(BUILD)/reports/asap7/fdl_unit/$(ECO_SPARE_VARIANT)
+ECO_SPARE_VIEWS     = $(BUILD)/views_$(ECO_SPARE_VARIANT)
+ECO_SPARE_SIGNOFF  ?= build/signoff/eco_$(ECO_SPARE_VARIANT)
+
+.PHONY: eco-spare eco-spare-signoff test-eco-spare
+
+eco-spare:
+	@test -n "$(ECO_SPARE_CHANGE)" -a -f "$(ECO_SPARE_CHANGE)" || { echo "FAIL no change file '$(ECO_SPARE_CHANGE)'"; false; }
+	@test -f $(ECO_SPARE_FROM)/6_final.odb -a -f $(ECO_SPARE_FROM)/6_final.sdc || \
+	  { echo "FAIL no released database and SDC in $(ECO_SPARE_FROM)"; false; }
+	rm -rf $(ECO_SPARE_RESULTS) $(ECO_SPARE_LOGS) $(ECO_SPARE_REPORTS)
+	mkdir -p $(ECO_SPARE_RESULTS) $(ECO_SPARE_LOGS) $(ECO_SPARE_REPORTS)
+	@ECO_IN_ODB=$(ECO_SPARE_FROM)/6_final.odb ECO_CHANGE=$(ECO_SPARE_CHANGE) \
+	  ECO_OUT_ODB=$(ECO_SPARE_RESULTS)/eco_mapped.odb ECO_NETS=$(ECO_SPARE_RESULTS)/eco_nets.txt \
+	  ECO_MAP=$(ECO_SPARE_RESULTS)/eco_map.tsv FDL_SPARE_CONFIG=flow/spare_config.tcl \
+	  openroad -no_init -threads 1 -exit flow/eco_spares.tcl > $(ECO_SPARE_LOGS)/eco_map.log 2>&1; \
+	  status=$$?; grep '^ECO-SPARE' $(ECO_SPARE_LOGS)/eco_map.log; \
+	  test $$status -eq 0 || { tail -n 20 $(ECO_SPARE_LOGS)/eco_map.log; echo "FAIL the change did not map onto spares"; false; }
+	@ECO_IN_ODB=$(ECO_SPARE_RESULTS)/eco_mapped.odb ECO_NETS=$(ECO_SPARE_RESULTS)/eco_nets.txt \
+	  ECO_OUT_ODB=$(ECO_SPARE_RESULTS)/6_1_fill.odb REPORTS_DIR=$(ECO_SPARE_REPORTS) \
+	  openroad -no_init -threads $(ECO_SPARE_THREADS) -exit flow/eco_local_route.tcl \
+	  > $(ECO_SPARE_LOGS)/eco_route.log 2>&1; \
+	  status=$$?; grep '^ECO' $(ECO_SPARE_LOGS)/eco_route.log | tail -n 20; \
+	  test $$status -eq 0 -a -f $(ECO_SPARE_RESULTS)/6_1_fill.odb || \
+	  { tail -n 20 $(ECO_SPARE_LOGS)/eco_route.log; echo "FAIL the local route did not finish"; false; }
+	cp $(ECO_SPARE_FROM)/6_final.sdc $(ECO_SPARE_RESULTS)/6_1_fill.sdc
+	cp $(ECO_SPARE_FROM)/6_final.sdc $(ECO_SPARE_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_SPARE_VARIANT) ASAP7_USE_VT="$(ECO_USE_VT)" do-6_report do-gds
+	$(MAKE) --no-print-directory views VIEWS_VARIANT=$(ECO_SPARE_VARIANT) VIEWS_DIR=$(ECO_SPARE_VIEWS)
+
+eco-spare-signoff:
+	signoff run signoff/fdl_unit_eco.toml -D build=$(BUILD) -D variant=$(ECO_SPARE_VARIANT) \
+	  -D start=$(ECO_SPARE_FROM)/6_final.odb --out $(ECO_SPARE_SIGNOFF)
