@@ -284,3 +284,162 @@ The kit's ICGx1 needs 42 to 58 ps of setup at SS. With the macro gate one buffer
 enable keeps more than 200 ps, and about 120 ps even with the gate 150 ps ahead. A state store gate stands about 90 ps
 ahead of its flops (run 25: lane 0's gate at 186.9 ps, its flops at 277.0 ps), so the worst group enable keeps more
 than 200 ps.
+
+3 Spare Cells
+=============
+
+The spare cells of the Design Plan, section 13, were reviewed against sections 8 and 9 of the plan, the flow and check
+scripts and sign-off's rules for ECOs, and nine cases were worked (SP findings). The flow step was tried on scratch
+copies of run 34's databases. Its 43 clusters were inserted into the global placement of run 34, and resize, detailed
+placement and the tree step were run on the result with two threads, with the tree step patched as SP1 gives. The same
+clusters were also added, unrouted, to a copy of run 34's eco database for sign-off's ``equiv``, ``rtl`` and
+``structure`` checks. Nothing was routed, and none of the copies is part of the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP1
+     - The tree step copies every cell with a GCLK pin by region. A spare clock gate has GCLK open, so
+       ``flow/cts_pre.tcl`` reads a NULL net and the step stops right after FLW 991 with ``invalid command name
+       "NULL"`` (scratch tree step on run 34's placement with the 43 clusters). With a net and no load the same gate
+       would stop it with FLW 986.
+     - high
+     - The copies by region leave out every clock gate under ``dont_touch`` (``flow/cts_pre.tcl``), and section 13.3
+       says so.
+     - flow run through the tree step. With that change the scratch tree step completed: 159 delay cells and 121 LVT
+       twins, sinks 267.7 to 295.5 ps (FLW 997).
+   * - SP2
+     - ``scripts/scan_chains.tcl`` faults every clocked cell that is neither a scan flop nor a clock gate, so
+       ``make check-scan-shift`` fails on every database with spares: ``FAIL 43 registers are not scan flops, first
+       spare_r00c01_flop_0``. Section 13.1 holds that the scan scripts see SDFH cells only.
+     - high
+     - The trace leaves out a spare flop whose QN has no load and still faults every other register that is on no
+       chain, a used spare included. No fault case with a loaded spare flop was added to ``make test-check-scan-shift``.
+     - ``make check-scan-shift`` on a database with spares. With the exemption on the scratch tree database the trace
+       found 9,001 scan flops on 8 chains, and the shift bench passed on all eight (``SCAN SHIFT PASS``).
+   * - SP3
+     - The requirements ask for full scan. A fix that uses a spare DFFHQNx1 adds a register on no chain, which the plan
+       accepts without a reason, and which SP2's check then faults.
+     - medium
+     - The spare flop is an SDFHx1 with SI and SE on the tie. The restitch, the floorplan check, the chain trace and the
+       hop report leave out a spare flop whose QN has no load, and a fix links it into the chain beside it in metal
+       (section 13.1).
+     - open: the first fix that uses a spare flop, with ``make check-scan-shift`` on its database
+   * - SP4
+     - Section 13.2 measures reach from the cluster centre (18.4 um), and the check of section 13.4 from each cell. On
+       run 34's placement the nearest AO22 to ``u_bcast_pipe.stage2_data_q[90]`` (east column, x = 237.0 um) stood
+       20.0 um away at insertion, just past the 20 um reach, and 19.9 um after the tree step, where legalization moved
+       the spares by 0.74 um on average and 3.6 um at most. The grid starts half a pitch in from the west edge and
+       leaves about 17 um east of its last column, so the east broadcast column binds. ``flow/spare_config.tcl`` now
+       holds 25 x 21 um and a 3.0 um box (48 clusters, 720 cells, worst cell 18.4 um at insertion on the same
+       placement), while the plan still gives 26 x 22 um, 4.0 um, 43 clusters and 645 cells.
+     - medium
+     - Section 13.2 gives the grid of ``flow/spare_config.tcl`` (25 x 21 um, 3.0 um box) and the distance from each
+       register to each function's own cell. The grid was not centred, since its last column already reaches the east
+       broadcast column after the nudge (18.8 um at most after the scratch tree step with 48 clusters).
+     - ``make check-spares`` on the routed database of a flow run
+   * - SP5
+     - With the spare flops on ``clk`` the tree builder gave 18 of the 43 a leaf net of their own, behind six BUFx12
+       SLVT leaf buffers, and the balance gave two of them a delay cell each. At TT with placement parasitics these
+       eight cells take 0.081 mW and the 43 flops 0.053 mW (1.24 uW each), 0.134 mW in all against the plan's 0.07 mW.
+       The spares arrived at 267.8 to 291.1 ps, inside the registers' 267.7 to 295.5 ps, so the tree step itself held.
+       The routed figures were not measured. Release 1.2's routed tree is 7.9 ps inside the 300 ps bar and 5.2 ps
+       inside the 30 ps skew bar.
+     - low
+     - Sections 13.3 and 13.5 count the tree cells that serve only spares (about 0.15 mW). The spare flops stay on
+       ``clk`` as the tree builder hangs them. Taking them off before the tree builder and joining each to the nearest
+       ungated leaf net would save the eight cells and was not done.
+     - ``make check-clock-tree`` on the routed database of a flow run (open); the tree step figures are given below
+   * - SP6
+     - Sign-off's ``placed_cells`` counts the spares, and ``signoff/fdl_unit.toml`` keeps its goal of 62,000. Release
+       1.2's 61,150 cells plus 645 spares and the eight tree cells leave about 200 cells of room (about 120 with the
+       720 spares of SP4). The spare release is held to 63,000 cells with spares and 62,000 without, but no figure
+       counts the cells without spares, and ``scripts/count_cells.tcl`` files the spares under its other cells. Section
+       13.5 also names a 60.0 mW target that no configuration holds (the goal in ``signoff/fdl_unit.toml`` is 85.0 mW).
+     - low
+     - ``signoff/fdl_unit.common.toml`` sets ``placed_cells`` at most 63,000 and ``power_mw`` at most 60.0, ``make
+       check-spares`` counts the placed cells without the spares against 62,000, and ``scripts/count_cells.tcl`` gives
+       the spares a class of their own.
+     - sign-off ``goals`` and ``make count-cells`` on the routed database of a flow run
+   * - SP7
+     - The flop has only QN, so a register with an enable built from one cluster takes the flop, the AO22 and both
+       inverters, one for the select and one that turns QN into Q for the hold input. Section 13.1 names one inverter.
+     - low
+     - Section 13.1 counts a register with an enable as a flop, an AO22 and two inverters, and notes that a NOR2 with
+       one input left on the tie serves as a third inverter.
+     - section 13.1 revised
+   * - SP8
+     - A fix that uses a spare flop leaves it named ``spare_r02c06_flop_0`` while the RTL names its register in
+       ``u_output``. The ``rtl`` and ``equiv`` checks pair registers by name, and the ``frozen`` check's ``logic``
+       rule keeps register names. The plan gives no rule for either, and no pattern for the spare names that
+       ``make check-spares`` and ``except`` rely on.
+     - low
+     - Section 13 fixes the names as ``spare_<cluster>_<function>_<index>`` without brackets. A fix renames a used
+       spare to its RTL register bit, as the QN pair step renames flops, and its ``[frozen]`` table lists the old and
+       the new name under ``except`` with the reason.
+     - open: the first ECO that uses a spare
+
+The cases that held are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Case
+     - Outcome
+   * - Clock tree check
+     - ``scripts/check_clock_tree.tcl`` requires every register to be reached and counts a spare flop as one. On the
+       scratch tree database it passed with 9,044 registers, 27.9 ps of spread and 295.5 ps latest at SS, so a spare
+       flop left off the clock would have failed it, as section 13.3 says.
+   * - Slice columns
+     - ``scripts/check_slices.tcl`` judges the sliced registers by name, and no spare name matches a slice path. It
+       passed on the scratch tree database, where legalization had put a spare cell 0.27 um from a fixed slice flop.
+   * - ``rtl``, ``equiv``, ``structure``
+     - On the copy of run 34's eco database with the 43 clusters, ``equiv`` proved 9,013 of 9,013 registers, ``rtl``
+       passed with the same 28,900 compare points as run 34 (the same two on random cycles), and ``structure`` passed
+       with no new entry. A spare flop with a tied D and an open QN is no compare point.
+   * - Tie cells
+     - A cluster has 28 tied inputs, 14 on each TIELO (section 13.3 says 15), under the flow SDC's fanout limit of 24.
+       TIELOx1 has no timing arc, so no slew is computed on a tie net. ``repair_tie_fanout`` runs at the floorplan,
+       before the spares exist, and the resize step inserted the same 355 buffers in 321 nets as run 34.
+   * - Repair stages
+     - Through resize, detailed placement and the tree step no spare was resized, buffered or removed. ``flow/eco_vt.tcl``
+       never swaps a DFF, ICG or TIE cell, and the spare gates lie on no timing path, since their inputs are constant
+       and their outputs open, so its setup, hold and slew lists cannot hold them. ``flow/eco_clock.tcl`` swaps only
+       tree buffers. ``remove_buffers`` runs only at the floorplan and ahead of global placement. Global-route repair
+       and the ECO rounds respect ``dont_touch`` and were not run.
+   * - Fill, taps and DRC
+     - Taps are placed at the floorplan and the spares are legalized between them, with a clean ``check_placement``
+       after detailed placement and the tree step. Fill comes after routing. A cluster holds 1.72 um2 of cells. Two of
+       its masters are new to the layout (XOR2x1 and DFFHQNx1 in LVT, none in release 1.2). A DRC draw of 85 of the
+       425 windows takes in about a fifth of the clusters, and detailed routing's own markers cover the whole die.
+   * - Four-state and floorplan checks
+     - ``make xcheck`` simulates the RTL, which has no spares. In a netlist the spare gate's clock pin is tied low, so
+       its model is never judged, and no spare output reaches a control output. The floorplan check passed on the
+       scratch tree database (chains of 1,125 and 1,126 flops, no cell inside a macro halo).
+   * - Late fix in the output stage
+     - In run 34 the output stage's control (``output_beat_q``, the queue entries, the pointers and the reservation
+       count) is placed at x = 152 to 185 um and y = 54 to 67 um, above the lane slices rather than in the south band
+       that section 8 describes. Clusters r02c05, r02c06 and r02c07 at y = 55.6 um put a flop, an AO22 and an inverter
+       within 15.0 um of each of those registers, and every register of ``u_output`` has all three within 17.3 um.
+
+The tree step on run 34's placement is compared below with the tree step of run 34 itself. Inserting the spares moved
+other cells in legalization, so not every difference comes from the spare flops.
+
+==========================================  ================  ==================
+Figure at the tree step (SS, estimated)     Run 34            With 43 clusters
+==========================================  ================  ==================
+sinks of the ungated register tree          575               618
+delay cells and LVT twins of the balance    260 and 173       159 and 121
+hold buffers                                1,340             1,203
+register spread                             25.7 ps           27.9 ps
+latest register                             297.0 ps          295.5 ps
+spare flop arrivals                                           267.8 to 291.1 ps
+tree cells that serve only spares                             8
+==========================================  ================  ==================

@@ -987,8 +987,9 @@ them.
 
 The mix follows the released netlist (run 34), whose control logic is built mainly of AO21 (8,072 cells), buffers,
 inverters, AND2, XNOR2, OA21, NOR2 and NAND2, with 320 ICG cells and 9,001 SDFH flops. Each cluster holds the cells
-below. An AO22 with one of the inverters on its select forms a 2:1 multiplexer, and the flop with that multiplexer
-forms a register with an enable. XOR2 with an inverter serves as XNOR2.
+below. An AO22 with one of the inverters on its select forms a 2:1 multiplexer. The flop has only QN, so a register
+with an enable takes the flop, the AO22 and both inverters, one for the select and one that turns QN into the hold
+input, and a NOR2 with one input left on the tie serves as a third inverter. XOR2 with an inverter serves as XNOR2.
 
 =============  ========================  =====  ==========================================
 Function       Cell                      Count  Use in a fix
@@ -1003,13 +1004,21 @@ OAI21          ``OAI21x1_ASAP7_75t_L``   1      complex gate
 AO21           ``AO21x1_ASAP7_75t_L``    1      set or hold term
 XOR2           ``XOR2x1_ASAP7_75t_L``    1      compare, parity, polarity
 AO22           ``AO22x1_ASAP7_75t_L``    1      2:1 multiplexer with an inverter
-flop           ``DFFHQNx1_ASAP7_75t_L``  1      new state bit, register with enable
+flop           ``SDFHx1_ASAP7_75t_L``    1      new state bit, register with enable
 clock gate     ``ICGx1_ASAP7_75t_L``     1      new gated group
 tie low        ``TIELOx1_ASAP7_75t_L``   2      the cluster's inputs
 =============  ========================  =====  ==========================================
 
-The flop is a plain DFFHQNx1 rather than a scan flop, so the scan scripts, which take SDFH cells only, never see it.
-A flop added by a late fix is therefore not scanned, and the chains keep their lengths.
+The flop is the scan flop of the design's registers, with SI and SE on the tie, so that the design keeps full scan
+after a fix. An unused spare flop is on no chain: the stitch runs before the spares exist, and the restitch along the
+tree, the floorplan check, the scan-shift trace and the hop report leave out every spare flop whose QN has no load. A
+fix that uses one links it into the chain beside it in metal (its SI from that chain's flop before it, its QN to the
+flop after it), which makes that chain one flop longer.
+
+Spares are named ``spare_<cluster>_<function>_<index>`` (``spare_r02c06_flop_0``), with the cluster's tie nets
+``spare_<cluster>_low_<index>``. A fix that uses a spare flop for a register of the RTL renames it to that register's
+bit, as the QN pair step renames flops, so that the ``rtl`` and ``equiv`` checks pair it, and lists the old and the new
+name under ``except`` in its ``[frozen]`` table.
 
 13.2 Number and Places
 ----------------------
@@ -1051,25 +1060,29 @@ A denser grid does not bring them closer, since no cluster fits inside the band.
   D input is tied and their QN output open, so no timing path starts or ends at them and no repair sees them.
 - The spare flops take the clock. Their CLK pins join ``clk`` before the tree is built, so that the tree balances them
   like every other register and a fix that uses one changes no clock net. Each costs about 1.3 uW of internal power
-  at TT (the median ungated flop with quiet data, section 9.3) and 0.49 fF of clock pin, some 0.07 mW for all of them.
+  at TT (the median ungated flop with quiet data, section 9.3) and 0.49 fF of clock pin. On run 34's placement the
+  tree builder also gave 18 of 43 spare flops leaf nets of their own, behind six BUFx12 leaf buffers and two delay
+  cells, 0.134 mW in all with the flops at TT (design review SP5).
   A flop left off the clock would cost nothing, but its first use would load a leaf net of the balanced tree and be
   judged only after the fix, and the own clock-tree check requires every register to be reached by the clock.
 - The spare clock gates do not take the clock. Their CLK, ENA and SE inputs are tied low, so GCLK is held low. A fix
-  that uses one moves registers behind it, which reworks a leaf net whatever the gate's clock input.
+  that uses one moves registers behind it, which reworks a leaf net whatever the gate's clock input. The tree step's
+  copies of clock gates by region leave out every gate under ``dont_touch``, which only the spares are.
 - Spares join no scan chain (section 13.1), no port-gate region and no slice.
 
 13.4 Check
 ----------
 
 ``make check-spares`` reads the routed database and fails if the spares differ from the plan: a count by function
-against the mix, an input not driven by a tie cell of its cluster, a spare whose output has a load, a spare flop in a
-scan chain or with a clock pin off ``clk``'s tree, a spare gate resized, buffered or without ``dont_touch``, or a
-placed register farther than 20 um from the nearest spare of any function. It prints the count by function and the
-distance figures, and it fails on a database without spares (release 1.2's).
+against the mix, an input not driven by a tie cell of its cluster (a spare flop's SI and SE included, so no spare is
+on a chain), a spare whose output has a load, a spare flop with a clock pin off ``clk``'s tree, a spare gate resized,
+buffered or without ``dont_touch``, a placed register farther than 20 um from the nearest spare of any function, or
+more than 62,000 placed cells without the spares. It prints the count by function and the distance figures, and it
+fails on a database without spares (release 1.2's) and on three planted faults (``make test-check-spares``).
 
 13.5 Cost
 ---------
 
 The spares add 720 cells (1.18%) and 90 um2 of cell area (0.24% of the core) to the starting utilization, and about
-0.45 uW of leakage at TT from the Liberty's state averages. With the flops' clock power the estimate is under 0.1 mW,
-against the 2.46 mW between release 1.2's 57.54 mW and the 60.0 mW target.
+0.45 uW of leakage at TT from the Liberty's state averages. With the flops and the tree cells that serve only them the
+estimate is about 0.15 mW, against the 2.46 mW between release 1.2's 57.54 mW and release 1.3's goal of 60.0 mW.
