@@ -4,7 +4,7 @@
 
 # Hooks are sourced inside a procedure, so what the procedures below share
 # is global
-global sram_clock_pins block clock_root delay_master tree_master inserted
+global sram_clock_pins spare_clock_pins block clock_root delay_master tree_master inserted
 global arrivals spans latest window_ps
 global taps stage_ps stage_um band_floor changes blocked across_ps_um gate_ps
 
@@ -240,6 +240,56 @@ utl::info FLW 982 "[llength $lone] sinks far from a tree net's buffer given a bu
 lassign [measure] earliest latest_sink latest
 utl::info FLW 994 [format "%d delay buffers of the tree builder removed, registers %.1f to %.1f ps." \
                      $removed $earliest $latest]
+
+# ---------------------------------------------------------------------------
+# Spare flops
+# ---------------------------------------------------------------------------
+# Each spare flop joins the leaf net of the register nearest to it, gated or
+# not, ahead of the balance, which then treats it as any other register. A
+# flop left unused has its QN open, so its clock enable does not matter; a
+# fix that uses it moves its clock pin to the leaf net it needs. Ungated
+# leaves alone lay up to 75 um away and cost 382 more delay cells.
+proc leaf_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set kind [clock_kind $iterm]
+    if {$kind eq "buffer" || $kind eq "gate"} {
+      set below [output_net [$iterm getInst]]
+      if {$below ne ""} {
+        lappend found {*}[leaf_sinks $below]
+      }
+    } elseif {$kind eq "sink" && ![[[$iterm getInst] getMaster] isBlock]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend found [list $net $x $y]
+    }
+  }
+  return $found
+}
+
+set leaves [leaf_sinks $clock_root]
+if {[llength $spare_clock_pins] > 0 && [llength $leaves] == 0} {
+  utl::error FLW 1205 "No leaf net for the spare flops."
+}
+set spare_reach 0
+foreach name $spare_clock_pins {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] flop_x flop_y
+  set nearest ""
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+      set nearest [list $net $distance]
+    }
+  }
+  [$inst findITerm CLK] connect [lindex $nearest 0]
+  set spare_reach [expr {max($spare_reach, [lindex $nearest 1])}]
+}
+utl::info FLW 1206 [format "%d spare flops on leaf nets, at most %.1f um from a register of the net." \
+                      [llength $spare_clock_pins] [ord::dbu_to_microns $spare_reach]]
 
 # ---------------------------------------------------------------------------
 # SRAM clock pins

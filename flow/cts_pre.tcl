@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 # Hooks are sourced inside a procedure
-global sram_clock_pins gate_span_um gate_sinks group_minimum drive_master
+global sram_clock_pins spare_clock_pins gate_span_um gate_sinks group_minimum drive_master
 
 # The clock wires are estimated as M5, where the platform's single clock
 # wire estimate is over twice the real resistance. The router is not held
@@ -95,6 +95,25 @@ if {[llength $sram_clock_pins] == 0} {
   utl::error FLW 990 "No SRAM clock pins on [$clock_net getName]."
 }
 utl::info FLW 991 "[llength $sram_clock_pins] SRAM clock pins taken off the tree, [llength $macro_gates] of them behind a gate."
+
+# ---------------------------------------------------------------------------
+# Spare flops
+# ---------------------------------------------------------------------------
+# Spare flops leave the clock net too and join the nearest leaf net once the
+# tree is built, so that the builder sees the design's registers alone. As
+# sinks they gave the tree leaf nets of their own and moved the latest
+# register from 297.0 to 301.9 ps (scratch tree step, Design Plan section 13).
+set spare_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[string match spare_*_flop_* [[$iterm getInst] getName]]} {
+    lappend spare_clock_pins $iterm
+  }
+}
+foreach iterm $spare_clock_pins {
+  $iterm disconnect
+}
+set spare_clock_pins [lmap iterm $spare_clock_pins {[$iterm getInst] getName}]
+utl::info FLW 1204 "[llength $spare_clock_pins] spare flops taken off the tree."
 
 # ---------------------------------------------------------------------------
 # Clock gates by region
