@@ -352,9 +352,10 @@ clusters were also added, unrouted, to a copy of run 34's eco database for sign-
        The routed figures were not measured. Release 1.2's routed tree is 7.9 ps inside the 300 ps bar and 5.2 ps
        inside the 30 ps skew bar.
      - low
-     - Sections 13.3 and 13.5 count the tree cells that serve only spares (about 0.15 mW). The spare flops stay on
-       ``clk`` as the tree builder hangs them. Taking them off before the tree builder and joining each to the nearest
-       ungated leaf net would save the eight cells and was not done.
+     - The tree step takes the spare flops off ``clk`` before the builder and joins each to the leaf net of its
+       nearest register ahead of the balance (section 13.3). On a scratch tree step with 48 clusters the latest
+       register was 297.5 ps and the spread 26.2 ps, but the balance placed 531 delay cells against run 34's 260, none
+       of them in front of a spare, for a cause not found.
      - ``make check-clock-tree`` on the routed database of a flow run (open); the tree step figures are given below
    * - SP6
      - Sign-off's ``placed_cells`` counts the spares, and ``signoff/fdl_unit.toml`` keeps its goal of 62,000. Release

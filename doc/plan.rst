@@ -1058,13 +1058,14 @@ A denser grid does not bring them closer, since no cluster fits inside the band.
 - The gates, the tie cells and the tie nets are ``dont_touch``, so repair neither sizes, buffers nor removes them.
 - The spare flops are not ``dont_touch``, because the tree builder stops on a ``dont_touch`` sink (ODB-0370). Their
   D input is tied and their QN output open, so no timing path starts or ends at them and no repair sees them.
-- The spare flops take the clock. Their CLK pins join ``clk`` before the tree is built, so that the tree balances them
-  like every other register and a fix that uses one changes no clock net. Each costs about 1.3 uW of internal power
-  at TT (the median ungated flop with quiet data, section 9.3) and 0.49 fF of clock pin. On run 34's placement the
-  tree builder also gave 18 of 43 spare flops leaf nets of their own, behind six BUFx12 leaf buffers and two delay
-  cells, 0.134 mW in all with the flops at TT (design review SP5).
-  A flop left off the clock would cost nothing, but its first use would load a leaf net of the balanced tree and be
-  judged only after the fix, and the own clock-tree check requires every register to be reached by the clock.
+- The spare flops take the clock, but not from the tree builder. The tree step takes their CLK pins off ``clk`` with
+  the SRAM pins and, once the tree is built, joins each to the leaf net of the register nearest to it, gated or not,
+  ahead of the balance, which then treats it as any other register. A fix that uses one moves its clock pin to the
+  leaf net it needs, so no fix adds a sink to the tree, and the own clock-tree check, which requires every register to
+  be reached, holds. As sinks of the builder the spare flops moved the latest register of a scratch tree step from
+  297.0 to 301.9 ps, against the plan's 300 ps. Each flop costs about 1.3 uW of internal power at TT (the median
+  ungated flop with quiet data, section 9.3) and 0.49 fF of clock pin, and a spare on a gated leaf only while its
+  gate is open.
 - The spare clock gates do not take the clock. Their CLK, ENA and SE inputs are tied low, so GCLK is held low. A fix
   that uses one moves registers behind it, which reworks a leaf net whatever the gate's clock input. The tree step's
   copies of clock gates by region leave out every gate under ``dont_touch``, which only the spares are.
@@ -1084,5 +1085,7 @@ fails on a database without spares (release 1.2's) and on three planted faults (
 ---------
 
 The spares add 720 cells (1.18%) and 90 um2 of cell area (0.24% of the core) to the starting utilization, and about
-0.45 uW of leakage at TT from the Liberty's state averages. With the flops and the tree cells that serve only them the
-estimate is about 0.15 mW, against the 2.46 mW between release 1.2's 57.54 mW and release 1.3's goal of 60.0 mW.
+0.45 uW of leakage at TT from the Liberty's state averages, and the flops about 0.06 mW. On a scratch tree step the
+balance placed 531 delay cells against run 34's 260, none of them in front of a spare flop, and the cause of the
+difference was not found. The first flow build with spares gives the measured cost against the 2.46 mW between
+release 1.2's 57.54 mW and release 1.3's goal of 60.0 mW.
