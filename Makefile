@@ -151,7 +151,7 @@ CI_FLOW_JOBS ?= 6
 ci-flow:
 	$(MAKE) --no-print-directory place SKIP_REPORT_METRICS=1
 	$(MAKE) --no-print-directory -j$(CI_FLOW_JOBS) --output-sync=target \
-	  check-early check-floorplan test-check-floorplan test-flow-checks check-spares test-check-spares \
+	  check-early check-floorplan test-check-floorplan test-flow-checks check-spares test-check-spares test-eco-spare \
 	  SPARES_ODB=$(PLACED) CHECK_DIR=$(CHECKS)/spares
 
 check-early:

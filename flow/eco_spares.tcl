@@ -110,9 +110,13 @@ foreach inst [$block getInsts] {
     dict lappend spares $function $inst
   }
 }
-puts "ECO-SPARE: [join [lmap function [lsort [dict keys $spares]] {
-  string cat $function " " [llength [dict get $spares $function]]
-}] {, }] free spares"
+if {[dict size $spares] == 0} {
+  puts "ECO-SPARE: no free spares"
+} else {
+  puts "ECO-SPARE: free spares [join [lmap function [lsort [dict keys $spares]] {
+    string cat $function " " [llength [dict get $spares $function]]
+  }] {, }]"
+}
 
 # ---------------------------------------------------------------------------
 # Change commands
@@ -167,11 +171,11 @@ proc eco_gate {name function connections} {
   }
   set place [format "(%.1f, %.1f)" [expr {$x / $dbu}] [expr {$y / $dbu}]]
   if {$best eq ""} {
-    fail "gate $name needs a $function, and no spare $function is free"
+    fail "gate $name needs a spare $function, and none is free"
     return
   }
   if {$best_distance > $spare_reach} {
-    fail "gate $name needs a $function at $place, and the nearest free one, [$best getName], is\
+    fail "gate $name needs a spare $function at $place, and the nearest free one, [$best getName], is\
       [format %.1f $best_distance] um away, beyond the reach of $spare_reach um"
     return
   }
