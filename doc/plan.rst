@@ -1086,6 +1086,6 @@ fails on a database without spares (release 1.2's) and on three planted faults (
 
 The spares add 720 cells (1.18%) and 90 um2 of cell area (0.24% of the core) to the starting utilization, and about
 0.45 uW of leakage at TT from the Liberty's state averages, and the flops about 0.06 mW. On a scratch tree step the
-balance placed 531 delay cells against run 34's 260, none of them in front of a spare flop, and the cause of the
-difference was not found. The first flow build with spares gives the measured cost against the 2.46 mW between
+balance placed 531 delay cells against run 34's 260, none of them in front of a spare flop, and 551 with the spare
+flops left off the clock altogether (run 36), so the cause lies elsewhere and was not found. The first flow build with spares gives the measured cost against the 2.46 mW between
 release 1.2's 57.54 mW and release 1.3's goal of 60.0 mW.
