@@ -18,7 +18,7 @@ run_logged = $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
 .PHONY: check-layout test-layout-checks
 .PHONY: check-scan-shift check-scan-hold check-slices check-slvt check-clock-tree check-port-slack port-paths-ff
 .PHONY: test-check-scan-shift test-check-scan-hold test-check-slices test-check-slvt test-check-clock-tree
-.PHONY: test-check-port-slack check-spares test-check-spares
+.PHONY: test-check-port-slack check-spares test-check-spares spare-places
 
 check-layout: check-scan-shift check-scan-hold check-slices check-slvt check-clock-tree check-port-slack port-paths-ff \
               check-spares
@@ -262,6 +262,13 @@ check-spares:
 	@test -f $(SPARES_ODB) || { echo "FAIL no database $(SPARES_ODB)"; false; }
 	mkdir -p $(CHECK_DIR)
 	@$(call run_logged,$(call spares_run,$(SPARES_ODB)),$(CHECK_DIR)/spares.log)
+
+# The clusters' centres, for the integration notes
+spare-places:
+	mkdir -p $(CHECK_DIR)
+	@SPARES_ODB=$(SPARES_ODB) $(OPENROAD_RUN) scripts/spare_places.tcl > $(CHECK_DIR)/spare_places.log 2>&1 || \
+	  { tail -n 5 $(CHECK_DIR)/spare_places.log; false; }
+	@grep '^SPARE' $(CHECK_DIR)/spare_places.log
 
 # A database from before the spares must fail, and so must a resized spare,
 # an open spare input and a spare output with a load
