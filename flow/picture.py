@@ -14,6 +14,7 @@ STYLE = [
     ("tap",   "#d0d0d0", "#d0d0d0"),
     ("flop",  "#f2b36b", "#f2b36b"),
     ("slice", "#c0392b", "#c0392b"),
+    ("spare", "#1e8449", "#0b3d1f"),
     ("macro", "#7f8c8d", "#2c3e50"),
     ("M8",    "#ffffff", "#7fbf8f"),
     ("M9",    "#ffffff", "#b58fc9"),
@@ -32,7 +33,10 @@ def main(boxes, picture, width):
     for line in open(boxes):
         name, *coords = line.split()
         x0, y0, x1, y1 = (float(c) for c in coords)
-        top.shapes(layers[name]).insert(db.DBox(x0, y0, x1, y1))
+        # A spare cluster is 3 um wide, so its cells are drawn 1 um larger
+        # to show at the picture's scale
+        grow = 1.0 if name == "spare" else 0.0
+        top.shapes(layers[name]).insert(db.DBox(x0 - grow, y0 - grow, x1 + grow, y1 + grow))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")

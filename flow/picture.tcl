@@ -30,6 +30,8 @@ foreach inst [$block getInsts] {
   }
   if {[$master isBlock]} {
     set class macro
+  } elseif {[string match spare_* [$inst getName]]} {
+    set class spare
   } elseif {[$inst isFixed] && [string match SDFH* [$master getName]]} {
     set class slice
   } elseif {[string match SDFH* [$master getName]] || [string match ICG* [$master getName]]} {
