@@ -230,4 +230,4 @@ signoff: final
 # ---------------------------------------------------------------------------
 # Project checks
 # ---------------------------------------------------------------------------
-include mk/project.mk mk/verify.mk mk/seeds.mk mk/checks.mk mk/eco.mk mk/eco_spare.mk mk/views.mk mk/route.mk
+include mk/project.mk mk/verify.mk mk/seeds.mk mk/checks.mk mk/eco.mk mk/eco_route.mk mk/eco_spare.mk mk/views.mk mk/route.mk

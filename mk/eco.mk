@@ -11,9 +11,9 @@
 #   make eco-final
 # ECO_ROUTE chooses the detailed route of the changed nets: stepped routes
 # them on the whole database with the script's own pass schedule, held routes
-# them in a scratch session that holds the wires far from the change
-# (flow/eco_route.tcl). On the whole block the held route left end-of-line
-# markers that its passes did not clear (run 14).
+# them in a scratch session that holds every other wire exactly
+# (flow/eco_route.tcl). On the whole block the held route of run 35 left the
+# marker set of its input unchanged and rewired one net beyond the change.
 ECO_VARIANT      ?= eco
 ECO_FROM         ?= $(RESULTS)
 ECO_SIGNOFF      ?=

@@ -38,13 +38,9 @@ eco-spare:
 	  openroad -no_init -threads 1 -exit flow/eco_spares.tcl > $(ECO_SPARE_LOGS)/eco_map.log 2>&1; \
 	  status=$$?; grep '^ECO-SPARE' $(ECO_SPARE_LOGS)/eco_map.log; \
 	  test $$status -eq 0 || { tail -n 20 $(ECO_SPARE_LOGS)/eco_map.log; echo "FAIL the change did not map onto spares"; false; }
-	@ECO_IN_ODB=$(ECO_SPARE_RESULTS)/eco_mapped.odb ECO_NETS=$(ECO_SPARE_RESULTS)/eco_nets.txt \
-	  ECO_OUT_ODB=$(ECO_SPARE_RESULTS)/6_1_fill.odb REPORTS_DIR=$(ECO_SPARE_REPORTS) \
-	  openroad -no_init -threads $(ECO_SPARE_THREADS) -exit flow/eco_local_route.tcl \
-	  > $(ECO_SPARE_LOGS)/eco_route.log 2>&1; \
-	  status=$$?; grep '^ECO' $(ECO_SPARE_LOGS)/eco_route.log | tail -n 20; \
-	  test $$status -eq 0 -a -f $(ECO_SPARE_RESULTS)/6_1_fill.odb || \
-	  { tail -n 20 $(ECO_SPARE_LOGS)/eco_route.log; echo "FAIL the local route did not finish"; false; }
+	$(MAKE) --no-print-directory eco-route ECO_ROUTE_IN=$(ECO_SPARE_RESULTS)/eco_mapped.odb \
+	  ECO_ROUTE_NETS=$(ECO_SPARE_RESULTS)/eco_nets.txt ECO_ROUTE_OUT=$(ECO_SPARE_RESULTS)/6_1_fill.odb \
+	  ECO_ROUTE_THREADS=$(ECO_SPARE_THREADS)
 	cp $(ECO_SPARE_FROM)/6_final.sdc $(ECO_SPARE_RESULTS)/6_1_fill.sdc
 	cp $(ECO_SPARE_FROM)/6_final.sdc $(ECO_SPARE_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_SPARE_VARIANT) ASAP7_USE_VT="$(ECO_USE_VT)" do-6_report do-gds
