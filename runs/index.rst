@@ -101,6 +101,12 @@ Run    Commit    Stage reached                               WNS      TNS      H
 34     76b8375   clean ``make signoff`` of the commit with   +12.5    0        +5.2    0         0       61,150  19,896
                  run 33's views: SIGNOFF PASS, views equal
                  byte for byte; release 1.2 (``ddb35b6``)
+35     c7fee3d   local route of changed nets on run 34's     n/a      n/a      n/a     n/a       n/a     n/a     n/a
+                 database: held wires as STRIPE boxes, four
+                 cases converge with no marker added
+36     bda90b9   spare clusters at the tree step from run    n/a      n/a      n/a     n/a       n/a     61,827  n/a
+                 34's floorplan (scratch), six versions
+                 of the spare flop and its clock
 =====  ========  ==========================================  =======  =======  ======  ========  ======  ======  =========
 
 Records:
@@ -150,5 +156,8 @@ Records:
   scratch runs of the stage on run 32's tree database; the stage on one thread.
 - ``33_release_rebuild.rst``: release 1.2 built with the one-thread global route (run 33, which writes the views) and
   built again from a clean clone of the commit that holds them (run 34).
+- ``35_local_route.rst``: why run 14's held route broke end-of-line rules, and a local route of the changed nets
+  that holds every other wire on the whole block.
+- ``36_spare_tree_step.rst``: the spare clusters at the tree step, and how the spare flops join the clock.
 
 The releases, their figures against the specification and their build times are given in ``releases.rst``.
