@@ -9,10 +9,11 @@ name    = "fdl_unit-$variant"
 [vars]
 start = "build/flow/results/asap7/fdl_unit/eco/6_final.odb"
 
-# Only wires and vias on the routing layers change: every cell, fill cell
-# included, stays where it was, and ports, pins and outline stay
+# Only wires and vias on the routing layers M1 to M7 change: every cell,
+# fill cell included, stays where it was, ports, pins and outline stay, and
+# the layers listed, the supply straps above M7 and their vias, are held
 [frozen]
 start  = "$start"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
+layers = ["V7", "M8", "V8", "M9"]
 reason = "a late change on the spare cells of Design Plan section 13, in the metal layers only"

@@ -10,9 +10,10 @@ name    = "fdl_unit-$variant"
 start = "build/flow/results/asap7/fdl_unit/eco/6_final.odb"
 
 # A timing change keeps the function as well: only buffers and inverter
-# pairs on spare cells may differ in the netlist
+# pairs on spare cells may differ in the netlist. The layers listed, the
+# supply straps above M7 and their vias, are held.
 [frozen]
 start  = "$start"
 keep   = ["logic", "base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
+layers = ["V7", "M8", "V8", "M9"]
 reason = "a timing change on the spare cells of Design Plan section 13, in the metal layers only"
