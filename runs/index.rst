@@ -107,6 +107,10 @@ Run    Commit    Stage reached                               WNS      TNS      H
 36     bda90b9   spare clusters at the tree step from run    n/a      n/a      n/a     n/a       n/a     61,827  n/a
                  34's floorplan (scratch), six versions
                  of the spare flop and its clock
+38     c7fee3d   ``make eco-spare`` on a copy of run 34's    +12.4    0        +5.2    0         0       61,150  n/a
+                 database, three pin swaps: six nets
+                 rerouted, sign-off failed only frozen
+                 (layers read the wrong way) and record
 =====  ========  ==========================================  =======  =======  ======  ========  ======  ======  =========
 
 Records:
@@ -159,5 +163,6 @@ Records:
 - ``35_local_route.rst``: why run 14's held route broke end-of-line rules, and a local route of the changed nets
   that holds every other wire on the whole block.
 - ``36_spare_tree_step.rst``: the spare clusters at the tree step, and how the spare flops join the clock.
+- ``38_eco_stage_trial.rst``: the metal-only ECO stage end to end on release 1.2's block, and its sign-off.
 
 The releases, their figures against the specification and their build times are given in ``releases.rst``.
