@@ -43,7 +43,7 @@ What is open:
 - The output register `output_beat_q` (0.10 mW) is left ungated, because its enable carries `hist_ready` (Design Plan,
   section 9.8).
 - Lane mutants 0 and 18 of the locked bench's draw survive (Verification, section 5).
-- An ECO round that adds cells has no local route yet (runs 13 and 14), and `make eco` is not part of `make signoff`.
+- `make eco` is not part of `make signoff`, and its held route (run 35) was not run through sign-off on the block.
 - The lane, staging and sequencer savings named in Design Plan section 10 are in no release.
 - The global-route stage runs on one thread, because its pin access on eight threads leaves a state in memory that
   changes the database from run to run.
@@ -90,8 +90,9 @@ The test command, which CI runs on every landing, is
 
 It runs `signoff run signoff/fdl_unit.toml --only lock,design,bench,mutants,coverage`, the cycle model and the four-state
 reset check. Beside them it runs the flow through global placement and placement repair, `signoff run --early` on the
-placed database (whose placement leaves out the flow's metric reports), the floorplan check with its test on bad inputs,
-and the flow's own checks on planted faults.
+placed database (whose placement leaves out the flow's metric reports), the floorplan check and the spare check with
+their tests on bad inputs, the ECO stage's stop on a change beyond the spares' reach, and the flow's own checks on
+planted faults.
 
 The other targets are given below.
 
@@ -103,7 +104,10 @@ The other targets are given below.
 | `make views VIEWS_VARIANT=eco` | hand-off views of the ECO database |
 | `make check-layout` | own checks on the routed database, among them the port groups (`check-port-slack`, `port-paths-ff`) and the scan hold buffers (`check-scan-hold`) |
 | `make check-views-spef`, `check-floorplan` | the hand-off SPEF held to the sign-off run's parasitics, and the floorplan check |
-| `make eco`, `make eco-final` | ECO round that adds cells and routes them, with the flow's final extraction or, given `ECO_SIGNOFF=build/signoff/NAME`, a sign-off run's parasitics. `ECO_ROUTE=stepped` (default) or `held` selects its detailed route, and neither is local on the whole block yet (runs 13 and 14). |
+| `make check-spares`, `spare-places` | the spare clusters against Design Plan section 13 (mix, ties, open outputs, clock, 20 um reach, placed cells without spares), and their centres |
+| `make eco-hold-change`, `eco-spare ECO_SPARE_CHANGE=FILE`, `eco-spare-signoff` | metal-only ECO on the released database: a change (`eco_net`, `eco_gate`, `eco_move`, `eco_free`, see `flow/eco_spares.tcl`) mapped onto the nearest free spares, only its nets routed with every other wire held, its final report, GDS and views as flow variant `spare`, and sign-off by `signoff/fdl_unit_eco.toml` (`ECO_SPARE_CONFIG=signoff/fdl_unit_eco_timing.toml` for a change that keeps the function). `eco-hold-change` writes a rehearsal change of spare buffers before the worst hold endpoints. |
+| `make eco-route ECO_ROUTE_IN=ODB ECO_ROUTE_NETS=LIST ECO_ROUTE_OUT=ODB` | local route of listed nets with every other wire held (run 35) |
+| `make eco`, `make eco-final` | ECO round that adds cells and routes them, with the flow's final extraction or, given `ECO_SIGNOFF=build/signoff/NAME`, a sign-off run's parasitics. `ECO_ROUTE=held` routes the changed nets alone (run 35), `ECO_ROUTE=stepped` (default) on the whole database. |
 | `make model` | cycle model |
 | `make xcheck` | four-state reset check, also run by `make signoff` on the same database |
 | `make seeds` | the locked testbench at seeds 2 to 11 (run 27) |
