@@ -65,3 +65,17 @@ power at 57.54 mW.
 - No spare was used, since release 1.2 has none. The rehearsals on the spares of release 1.3 are open.
 - The views were built (LEF, both Liberty models, SDC, netlist, SPEF) but not compared with anything, because the
   ECO configurations list no ``[[rebuilt]]`` view.
+
+5 First Change on Spares
+========================
+
+The timing rehearsal was started on a copy of run 37's eco database, though run 37 is no release. ``make
+eco-hold-change`` picked the four register inputs with the least hold slack at FF (+5.4 to +6.8 ps, with 485 to
+846 ps of setup at SS), and the mapping put each buffer on a spare 8.0 to 16.5 um away, with 12 nets to route. The
+local route stopped before routing::
+
+    Error: eco_local_route.tcl, 41 ECO: 4 changed nets have no route guide: eco_hold_net_0 eco_hold_net_1 eco_hold_net_2 eco_hold_net_3
+
+A net that a change creates has no global route. The mapping step must run between ``global_route
+-start_incremental`` and ``-end_incremental``, as the flow's ECO round does, so that every changed net has guides.
+That is not done yet, and no rehearsal on spares has been routed or signed off.

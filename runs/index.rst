@@ -107,6 +107,9 @@ Run    Commit    Stage reached                               WNS      TNS      H
 36     bda90b9   spare clusters at the tree step from run    n/a      n/a      n/a     n/a       n/a     61,827  n/a
                  34's floorplan (scratch), six versions
                  of the spare flop and its clock
+37     bda90b9   clean ``make signoff`` with 48 spare        +16.3    0        +4.9    0         0       62,378  n/a
+                 clusters: SIGNOFF FAIL on record's stale
+                 row; own clock check 303.0 to 335.1 ps
 38     c7fee3d   ``make eco-spare`` on a copy of run 34's    +12.4    0        +5.2    0         0       61,150  n/a
                  database, three pin swaps: six nets
                  rerouted, sign-off failed only frozen
@@ -163,6 +166,7 @@ Records:
 - ``35_local_route.rst``: why run 14's held route broke end-of-line rules, and a local route of the changed nets
   that holds every other wire on the whole block.
 - ``36_spare_tree_step.rst``: the spare clusters at the tree step, and how the spare flops join the clock.
+- ``37_spare_signoff.rst``: the first clean build with spares, its figures, and the clock tree that ends too late.
 - ``38_eco_stage_trial.rst``: the metal-only ECO stage end to end on release 1.2's block, and its sign-off.
 
 The releases, their figures against the specification and their build times are given in ``releases.rst``.

@@ -30,6 +30,15 @@ To rebuild release 1.2, check out `ddb35b6` and run `make signoff`. To rebuild r
 `make signoff`. To rebuild release 1.0, check out `11dbda5` and run `make signoff`. Its flow and RTL equal those of
 `34b308a`.
 
+Release 1.3, the same block with spare cells in its base layers and a metal-only ECO stage, is in progress and not
+signed off. At `bda90b9` the flow places 48 spare clusters of 15 cells (Design Plan, section 13, with its design review
+in section 3 of `doc/design_review.rst`), and `make check-spares` holds them to the plan. Run 37, the first clean
+`make signoff` with them, gave 62,378 placed cells (61,658 without spares), 57.58 mW, setup +16.29 ps and hold
++4.91 ps, with every sign-off check but a stale pending row passed, but its clock tree ends at 335.1 ps with 32.1 ps
+of skew against the plan's 300 ps and 30 ps (`runs/37_spare_signoff.rst`), so no view or record of it was committed.
+The ECO stage (`make eco-spare`) and its local route (run 35) were run end to end on release 1.2's block (run 38), but
+no change on spares has been routed yet.
+
 What is closed:
 
 - Releases 1.0, 1.1 and 1.2 are signed off, each with its hand-off views (GDS, LEF, SS and FF Liberty, netlist, SPEF,
@@ -43,6 +52,9 @@ What is open:
 - The output register `output_beat_q` (0.10 mW) is left ungated, because its enable carries `hist_ready` (Design Plan,
   section 9.8).
 - Lane mutants 0 and 18 of the locked bench's draw survive (Verification, section 5).
+- Release 1.3: the late clock tree of run 37, the incremental global route that the ECO stage needs for the nets a
+  change creates (run 38, section 5), both rehearsals on spares, the integration notes for the spares, and one clean
+  `make signoff` of the release commit.
 - `make eco` is not part of `make signoff`, and its held route (run 35) was not run through sign-off on the block.
 - The lane, staging and sequencer savings named in Design Plan section 10 are in no release.
 - The global-route stage runs on one thread, because its pin access on eight threads leaves a state in memory that
