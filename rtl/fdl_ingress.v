@@ -13,6 +13,7 @@ module fdl_ingress (
   output [2:0]   line_id,
   output [6:0]   line_ts,
   output         line_last,
+  output         line_first,
   output [143:0] line_end0,
   output [143:0] line_end1,
   input          line_ready,
@@ -23,9 +24,10 @@ module fdl_ingress (
   input          cfg_done,
   input  [7:0]   active_mask,
   output [7:0]   active_now,
-  output         empty_valid,
-  output [6:0]   empty_ts,
-  input          empty_pending
+  output         close_valid,
+  output         close_empty,
+  output [6:0]   close_ts,
+  input          close_pending
 );
 
   localparam [1:0] KIND_SAMPLE = 2'd0;
@@ -67,6 +69,7 @@ module fdl_ingress (
   reg [3:0]   previous_tag_q;
   reg [6:0]   timestep_q;
   reg         line_seen_q;
+  reg         last_seen_q;
   reg [7:0]   active_now_q;
   reg         pending_valid_q;
   reg [2:0]   pending_line_q;
@@ -81,12 +84,15 @@ module fdl_ingress (
   wire [7:0] mask_in_use = starts ? active_mask : active_now_q;
   wire       line_active = mask_in_use[line];
   wire       completes   = is_sample & end_one & pending_valid_q & (pending_line_q == line);
-  wire       closes_empty = is_sample & starts & seen_q & ~line_seen_q;
+  wire       is_last     = (active_now_q >> line) == 8'd1;
 
-  // A completing beat leaves only when the sample buffer takes its line. A
-  // beat that closes a timestep without a line waits while the ring buffer
-  // still writes the zero words of the empty timestep before.
-  wire sample_pop = beat_valid_q & is_sample & (~completes | line_ready) & ~(closes_empty & empty_pending);
+  // A timestep whose last active line was not delivered is closed by the
+  // ring buffer, not by that line's final wave. Such a close waits while
+  // the ring buffer still carries out the one before.
+  wire closes_open = is_sample & starts & seen_q & ~last_seen_q;
+
+  // A completing beat leaves only when the sample buffer takes its line
+  wire sample_pop = beat_valid_q & is_sample & (~completes | line_ready) & ~(closes_open & close_pending);
   wire config_pop = beat_valid_q & is_config & cfg_done;
   wire other_pop  = beat_valid_q & ~is_sample & ~is_config;
   wire pop        = sample_pop | config_pop | other_pop;
@@ -122,6 +128,7 @@ module fdl_ingress (
       previous_tag_q  <= 4'd0;
       timestep_q      <= 7'd0;
       line_seen_q     <= 1'b0;
+      last_seen_q     <= 1'b0;
       active_now_q    <= 8'd0;
       pending_valid_q <= 1'b0;
       pending_line_q  <= 3'd0;
@@ -134,8 +141,10 @@ module fdl_ingress (
         active_now_q <= active_mask;
         timestep_q   <= seen_q ? timestep_q + 7'd1 : 7'd0;
         line_seen_q  <= 1'b0;
+        last_seen_q  <= 1'b0;
       end else if (completes) begin
         line_seen_q  <= 1'b1;
+        last_seen_q  <= is_last;
       end
     end
   end
@@ -154,13 +163,12 @@ module fdl_ingress (
   // ---------------------------------------------------------------------------
   // Outputs
   // ---------------------------------------------------------------------------
-  wire [7:0] lines_from_here = active_now_q >> line;
-
   assign ingress_ready = ready_q;
   assign line_valid    = beat_valid_q & completes;
   assign line_id       = line;
   assign line_ts       = timestep_q;
-  assign line_last     = lines_from_here == 8'd1;
+  assign line_last     = is_last;
+  assign line_first    = ~line_seen_q;
   assign line_end0     = pending_payload_q;
   assign line_end1     = beat_payload_q;
   assign cfg_valid     = beat_valid_q & is_config;
@@ -168,7 +176,8 @@ module fdl_ingress (
   assign cfg_addr      = beat_address_q;
   assign cfg_data      = beat_payload_q;
   assign active_now    = active_now_q;
-  assign empty_valid   = sample_pop & closes_empty;
-  assign empty_ts      = timestep_q;
+  assign close_valid   = sample_pop & closes_open;
+  assign close_empty   = ~line_seen_q;
+  assign close_ts      = timestep_q;
 
 endmodule

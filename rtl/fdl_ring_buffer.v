@@ -25,10 +25,12 @@ module fdl_ring_buffer (
   output         interp_group,
 
   input          line_start,
-  input          ring_flush,
-  input          empty_valid,
-  input  [6:0]   empty_ts,
-  output         empty_pending,
+  input          close_valid,
+  input          close_empty,
+  input  [6:0]   close_ts,
+  input          close_waiting,
+  input          ring_reads_due,
+  output         close_pending,
 
   input          wave_valid,
   output         wave_ready,
@@ -68,13 +70,12 @@ module fdl_ring_buffer (
   // ---------------------------------------------------------------------------
   // Waves arrive in slot order. A word group is complete once a wave of a
   // later group arrives or the timestep is finished (its last active line
-  // done, or the first line of a new timestep waiting or taken). Groups
-  // without data are written as zero. Reads have the macro first, so a write
-  // can wait behind them, and a wave that opens a new group is taken only
-  // when the write register is free.
+  // done, or the timestep closed without it). Groups without data are
+  // written as zero. Reads have the macro first, so a write can wait behind
+  // them, and a wave that opens a new group is taken only when the write
+  // register is free.
   reg         active_q;
   reg         finishing_q;
-  reg         flush_q;
   reg [6:0]   ts_q;
   reg [5:0]   committed_q;
   reg [1:0]   in_flight_q;
@@ -103,36 +104,6 @@ module fdl_ring_buffer (
 
   assign wave_ready = ~wave_opens | write_free;
 
-  // ---------------------------------------------------------------------------
-  // Empty timesteps
-  // ---------------------------------------------------------------------------
-  // A timestep in which no line was processed has its six groups written as
-  // zero, three macros at once for each half, in cycles free of reads and of
-  // the walker's own writes. The ingress holds the next such close and the
-  // sequencer the next timestep's first line until both halves are written.
-  reg       empty_pending_q;
-  reg       empty_half_q;
-  reg [6:0] empty_ts_q;
-
-  wire empty_write = empty_pending_q & ~ring_read & ~write_now & ~clearing;
-
-  always @(posedge clk) begin
-    if (rst) begin
-      empty_pending_q <= 1'b0;
-      empty_half_q    <= 1'b0;
-      empty_ts_q      <= 7'd0;
-    end else if (empty_valid) begin
-      empty_pending_q <= 1'b1;
-      empty_half_q    <= 1'b0;
-      empty_ts_q      <= empty_ts;
-    end else if (empty_write) begin
-      empty_pending_q <= ~empty_half_q;
-      empty_half_q    <= ~empty_half_q;
-    end
-  end
-
-  assign empty_pending = empty_pending_q;
-
   // Zero groups ready to write
   reg [5:0] eligible;
   reg [2:0] zero_group;
@@ -160,18 +131,56 @@ module fdl_ring_buffer (
   wire commit_zero     = active_q & ~wave_valid & write_free & zero_found;
   wire commit_assembly = wave_move | (active_q & ~wave_valid & write_free & ~zero_found & finishing_q & assembly_valid_q);
   wire all_committed   = (committed_q == 6'b111111);
-  wire flush_start     = ring_flush & active_q & (in_flight_q == 2'd0);
 
-  // The first line of a new timestep can be taken while the last line of the
-  // old one still has its waves to send. The end 1 wave of that line then
-  // closes the old timestep, as a wave flagged final does.
-  wire closing = end_one_wave & (wave_final | flush_q | (ring_flush & (in_flight_q == 2'd1)));
+  // ---------------------------------------------------------------------------
+  // Timesteps closed without their last active line
+  // ---------------------------------------------------------------------------
+  // Such a close acts once every line delivered before it has been taken.
+  // A timestep with processed lines is then finished by the walker after
+  // their waves. One without has its six groups written as zero, three
+  // macros at once for each half, once those lines have made their ring
+  // reads and the walker is not writing the same address. The ingress holds
+  // the next such close and the sequencer the next timestep's first line
+  // until the zero words are written or the walker has begun to finish.
+  reg       close_pending_q;
+  reg       close_empty_q;
+  reg       close_half_q;
+  reg [6:0] close_ts_q;
+
+  wire close_flush = close_pending_q & ~close_empty_q & ~close_waiting;
+  wire flush_start = close_flush & active_q & (in_flight_q == 2'd0);
+  wire flush_end   = close_flush & end_one_wave & (in_flight_q == 2'd1);
+  wire closing     = end_one_wave & (wave_final | flush_end);
+
+  wire same_address = active_q & (ts_q == close_ts_q);
+  wire empty_write  = close_pending_q & close_empty_q & ~close_waiting & ~ring_reads_due & ~same_address &
+                      ~ring_read & ~write_now & ~clearing;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      close_pending_q <= 1'b0;
+      close_empty_q   <= 1'b0;
+      close_half_q    <= 1'b0;
+      close_ts_q      <= 7'd0;
+    end else if (close_valid) begin
+      close_pending_q <= 1'b1;
+      close_empty_q   <= close_empty;
+      close_half_q    <= 1'b0;
+      close_ts_q      <= close_ts;
+    end else if (empty_write) begin
+      close_pending_q <= ~close_half_q;
+      close_half_q    <= ~close_half_q;
+    end else if (flush_start | flush_end) begin
+      close_pending_q <= 1'b0;
+    end
+  end
+
+  assign close_pending = close_pending_q;
 
   always @(posedge clk) begin
     if (rst) begin
       active_q         <= 1'b0;
       finishing_q      <= 1'b0;
-      flush_q          <= 1'b0;
       ts_q             <= 7'd0;
       committed_q      <= 6'd0;
       in_flight_q      <= 2'd0;
@@ -182,12 +191,6 @@ module fdl_ring_buffer (
       write_group_q    <= 3'd0;
     end else begin
       in_flight_q <= in_flight_q + {1'b0, line_start} - {1'b0, end_one_wave};
-
-      if (end_one_wave) begin
-        flush_q <= 1'b0;
-      end else if (ring_flush & line_start & (in_flight_q == 2'd1)) begin
-        flush_q <= 1'b1;
-      end
 
       if (write_now) begin
         write_valid_q <= 1'b0;
@@ -285,7 +288,7 @@ module fdl_ring_buffer (
       assign enable[macro]     = clearing | read_here[macro] | write_here[macro] | empty_write;
       assign address[macro]    = clearing ? clear_address :
                                  read_here[macro] ? ring_read_address :
-                                 empty_write ? {empty_half_q, empty_ts_q} : {write_half, ts_q};
+                                 empty_write ? {close_half_q, close_ts_q} : {write_half, ts_q};
     end
   endgenerate
 

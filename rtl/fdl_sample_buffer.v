@@ -9,6 +9,7 @@ module fdl_sample_buffer (
   input  [2:0]   line_id,
   input  [6:0]   line_ts,
   input          line_last,
+  input          line_first,
   input  [143:0] line_end0,
   input  [143:0] line_end1,
   output         line_ready,
@@ -16,6 +17,7 @@ module fdl_sample_buffer (
   output [2:0]   next_id,
   output [6:0]   next_ts,
   output         next_last,
+  output         next_first,
   output [143:0] next_end0,
   output [143:0] next_end1,
   input          next_take,
@@ -34,6 +36,7 @@ module fdl_sample_buffer (
   reg [2:0]   next_id_q;
   reg [6:0]   next_ts_q;
   reg         next_last_q;
+  reg         next_first_q;
   reg [143:0] next_end0_q;
   reg [143:0] next_end1_q;
   reg [143:0] current_end0_q;
@@ -75,11 +78,12 @@ module fdl_sample_buffer (
   );
 
   always @(posedge next_gclk) begin
-    next_id_q   <= line_id;
-    next_ts_q   <= line_ts;
-    next_last_q <= line_last;
-    next_end0_q <= line_end0;
-    next_end1_q <= line_end1;
+    next_id_q    <= line_id;
+    next_ts_q    <= line_ts;
+    next_last_q  <= line_last;
+    next_first_q <= line_first;
+    next_end0_q  <= line_end0;
+    next_end1_q  <= line_end1;
   end
 
   // ---------------------------------------------------------------------------
@@ -102,6 +106,7 @@ module fdl_sample_buffer (
   assign next_id      = next_id_q;
   assign next_ts      = next_ts_q;
   assign next_last    = next_last_q;
+  assign next_first   = next_first_q;
   assign next_end0    = next_end0_q;
   assign next_end1    = next_end1_q;
   assign cur_end0     = current_end0_q;

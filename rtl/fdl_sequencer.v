@@ -9,6 +9,7 @@ module fdl_sequencer (
   input  [2:0]  next_id,
   input  [6:0]  next_ts,
   input         next_last,
+  input         next_first,
   output        next_take,
   output        issue_done,
   output        issue_near_end,
@@ -21,8 +22,10 @@ module fdl_sequencer (
 
   input         line_room,
   input         output_idle,
-  output        ring_flush,
-  input         empty_pending,
+  input         close_valid,
+  input         close_pending,
+  output        close_waiting,
+  output        ring_reads_due,
   output        clearing,
   output [7:0]  clear_address,
   output        core_idle,
@@ -232,9 +235,6 @@ module fdl_sequencer (
   reg [1:0] slot_base_q [0:1];
   reg       newest_q;
   reg [1:0] next_slot_base_q;
-  reg       previous_valid_q;
-  reg [2:0] previous_line_q;
-  reg [6:0] previous_ts_q;
 
   wire       newest_active = active_q[newest_q];
   wire [6:0] newest_step   = step_q[newest_q];
@@ -245,24 +245,41 @@ module fdl_sequencer (
                    | (newest_step == 7'd86)
                    | (newest_step >= 7'd90);
 
-  wire new_timestep = ~previous_valid_q
-                    | (next_ts != previous_ts_q)
-                    | (next_id <= previous_line_q);
-
   // Steps of the newest line, counted on after its context ends
   reg [6:0] newest_age_q;
 
   wire timestep_open = (newest_age_q >= STEP_TIMESTEP);
 
-  // A new timestep also waits for the zero words of an empty timestep before
-  // it, which its first line may read
+  // A line delivered before the ring buffer's pending close is older than
+  // the closed timestep and is taken as usual. The first line of a later
+  // timestep waits until the close is carried out, since it may read the
+  // closed timestep's words.
+  reg close_waiting_q;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      close_waiting_q <= 1'b0;
+    end else if (close_valid) begin
+      close_waiting_q <= next_valid & ~next_take;
+    end else if (next_take) begin
+      close_waiting_q <= 1'b0;
+    end
+  end
+
+  assign close_waiting = close_waiting_q;
+
+  // Ring reads still to come from lines already taken
+  wire [1:0] reading;
+
+  assign reading[0]     = active_q[0] & (step_q[0] < STEP_RING + 7'd13);
+  assign reading[1]     = active_q[1] & (step_q[1] < STEP_RING + 7'd13);
+  assign ring_reads_due = |reading;
+
   assign next_take = next_valid
                    & ~clearing
                    & take_window
                    & line_room
-                   & (~new_timestep | (timestep_open & ~empty_pending));
-
-  assign ring_flush = next_valid & new_timestep & previous_valid_q;
+                   & (~next_first | (timestep_open & ~(close_pending & ~close_waiting_q)));
 
   always @(posedge clk) begin
     if (rst) begin
@@ -316,15 +333,9 @@ module fdl_sequencer (
     if (rst) begin
       newest_q         <= 1'b0;
       next_slot_base_q <= 2'd0;
-      previous_valid_q <= 1'b0;
-      previous_line_q  <= 3'd0;
-      previous_ts_q    <= 7'd0;
     end else if (next_take) begin
       newest_q         <= take_slot;
       next_slot_base_q <= mod3_add(next_slot_base_q, 2'd2);
-      previous_valid_q <= 1'b1;
-      previous_line_q  <= next_id;
-      previous_ts_q    <= next_ts;
     end
   end
 

@@ -79,6 +79,7 @@ module fdl_unit #(
   wire [2:0]   line_id;
   wire [6:0]   line_ts;
   wire         line_last;
+  wire         line_first;
   wire [143:0] line_end0;
   wire [143:0] line_end1;
   wire         line_ready;
@@ -89,9 +90,12 @@ module fdl_unit #(
   wire         cfg_done;
   wire [7:0]   active_mask;
   wire [7:0]   active_now;
-  wire         empty_valid;
-  wire [6:0]   empty_ts;
-  wire         empty_pending;
+  wire         close_valid;
+  wire         close_empty;
+  wire [6:0]   close_ts;
+  wire         close_pending;
+  wire         close_waiting;
+  wire         ring_reads_due;
 
   fdl_ingress u_ingress (
     .clk           (clk),
@@ -105,6 +109,7 @@ module fdl_unit #(
     .line_id       (line_id),
     .line_ts       (line_ts),
     .line_last     (line_last),
+    .line_first    (line_first),
     .line_end0     (line_end0),
     .line_end1     (line_end1),
     .line_ready    (line_ready),
@@ -115,15 +120,17 @@ module fdl_unit #(
     .cfg_done      (cfg_done),
     .active_mask   (active_mask),
     .active_now    (active_now),
-    .empty_valid   (empty_valid),
-    .empty_ts      (empty_ts),
-    .empty_pending (empty_pending)
+    .close_valid   (close_valid),
+    .close_empty   (close_empty),
+    .close_ts      (close_ts),
+    .close_pending (close_pending)
   );
 
   wire         next_valid;
   wire [2:0]   next_id;
   wire [6:0]   next_ts;
   wire         next_last;
+  wire         next_first;
   wire [143:0] next_end0;
   wire [143:0] next_end1;
   wire         next_take;
@@ -144,6 +151,7 @@ module fdl_unit #(
     .line_id        (line_id),
     .line_ts        (line_ts),
     .line_last      (line_last),
+    .line_first     (line_first),
     .line_end0      (line_end0),
     .line_end1      (line_end1),
     .line_ready     (line_ready),
@@ -151,6 +159,7 @@ module fdl_unit #(
     .next_id        (next_id),
     .next_ts        (next_ts),
     .next_last      (next_last),
+    .next_first     (next_first),
     .next_end0      (next_end0),
     .next_end1      (next_end1),
     .next_take      (next_take),
@@ -213,7 +222,6 @@ module fdl_unit #(
   // ---------------------------------------------------------------------------
   wire        line_room;
   wire        output_idle;
-  wire        ring_flush;
   wire [7:0]  clear_address;
   wire        coef_read;
   wire [7:0]  coef_address;
@@ -261,6 +269,7 @@ module fdl_unit #(
     .next_id             (next_id),
     .next_ts             (next_ts),
     .next_last           (next_last),
+    .next_first          (next_first),
     .next_take           (next_take),
     .issue_done          (issue_done),
     .issue_near_end      (issue_near_end),
@@ -271,8 +280,10 @@ module fdl_unit #(
     .line_frac1          (line_frac1),
     .line_room           (line_room),
     .output_idle         (output_idle),
-    .ring_flush          (ring_flush),
-    .empty_pending       (empty_pending),
+    .close_valid         (close_valid),
+    .close_pending       (close_pending),
+    .close_waiting       (close_waiting),
+    .ring_reads_due      (ring_reads_due),
     .clearing            (clearing),
     .clear_address       (clear_address),
     .core_idle           (core_idle),
@@ -422,10 +433,12 @@ module fdl_unit #(
     .interp_end         (interp_end),
     .interp_group       (interp_group),
     .line_start         (next_take),
-    .ring_flush         (ring_flush),
-    .empty_valid        (empty_valid),
-    .empty_ts           (empty_ts),
-    .empty_pending      (empty_pending),
+    .close_valid        (close_valid),
+    .close_empty        (close_empty),
+    .close_ts           (close_ts),
+    .close_waiting      (close_waiting),
+    .ring_reads_due     (ring_reads_due),
+    .close_pending      (close_pending),
     .wave_valid         (wave_valid),
     .wave_ready         (wave_ready),
     .wave_slot          (wave_slot),
