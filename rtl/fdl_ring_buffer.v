@@ -31,6 +31,7 @@ module fdl_ring_buffer (
   input          close_waiting,
   input          ring_reads_due,
   output         close_pending,
+  output         zero_pending,
 
   input          wave_valid,
   output         wave_ready,
@@ -87,12 +88,34 @@ module fdl_ring_buffer (
   reg [215:0] write_data_q;
   wire [71:0] assembly_slot [0:2];
 
+  // ---------------------------------------------------------------------------
+  // Timesteps closed without their last active line
+  // ---------------------------------------------------------------------------
+  // Such a close acts once every line delivered before it has been taken.
+  // A timestep with processed lines is then finished by the walker on the
+  // end 1 wave of the last of those lines, or at once if it has been sent.
+  // One without has its six groups written as zero, three macros at once
+  // for each half, once those lines have made their ring reads, and never
+  // while the walker still writes a timestep with the same number. The zero
+  // words go ahead of the walker's writes, which have slack, and the
+  // sequencer holds the next timestep's first line until they are written.
+  // The ingress holds the next close of either kind while one is pending.
+  reg       close_pending_q;
+  reg       close_empty_q;
+  reg       close_half_q;
+  reg [6:0] close_ts_q;
+  reg [1:0] close_lines_q;
+
+  wire same_address = active_q & (ts_q == close_ts_q);
+  wire empty_write  = close_pending_q & close_empty_q & ~close_waiting & ~ring_reads_due & ~same_address &
+                      ~ring_read & ~clearing;
+
   wire [2:0] wave_group    = slot_group(wave_slot);
   wire [1:0] wave_position = slot_position(wave_slot);
   wire [1:0] write_macro   = (write_group_q >= 3'd3) ? write_group_q[1:0] - 2'd3 : write_group_q[1:0];
   wire       write_half    = (write_group_q >= 3'd3);
   wire       write_blocked = ring_read & (ring_read_macro == write_macro);
-  wire       write_now     = write_valid_q & ~write_blocked & ~clearing;
+  wire       write_now     = write_valid_q & ~write_blocked & ~empty_write & ~clearing;
   wire       write_free    = ~write_valid_q | write_now;
 
   wire wave_opens = active_q & assembly_valid_q & (wave_group != assembly_group_q);
@@ -132,29 +155,13 @@ module fdl_ring_buffer (
   wire commit_assembly = wave_move | (active_q & ~wave_valid & write_free & ~zero_found & finishing_q & assembly_valid_q);
   wire all_committed   = (committed_q == 6'b111111);
 
-  // ---------------------------------------------------------------------------
-  // Timesteps closed without their last active line
-  // ---------------------------------------------------------------------------
-  // Such a close acts once every line delivered before it has been taken.
-  // A timestep with processed lines is then finished by the walker after
-  // their waves. One without has its six groups written as zero, three
-  // macros at once for each half, once those lines have made their ring
-  // reads and the walker is not writing the same address. The ingress holds
-  // the next such close and the sequencer the next timestep's first line
-  // until the zero words are written or the walker has begun to finish.
-  reg       close_pending_q;
-  reg       close_empty_q;
-  reg       close_half_q;
-  reg [6:0] close_ts_q;
+  // Lines delivered before the pending close without their end 1 wave
+  wire [1:0] lines_now = in_flight_q + {1'b0, line_start} - {1'b0, end_one_wave};
 
   wire close_flush = close_pending_q & ~close_empty_q & ~close_waiting;
-  wire flush_start = close_flush & active_q & (in_flight_q == 2'd0);
-  wire flush_end   = close_flush & end_one_wave & (in_flight_q == 2'd1);
+  wire flush_start = close_flush & (close_lines_q == 2'd0);
+  wire flush_end   = close_flush & end_one_wave & (close_lines_q == 2'd1);
   wire closing     = end_one_wave & (wave_final | flush_end);
-
-  wire same_address = active_q & (ts_q == close_ts_q);
-  wire empty_write  = close_pending_q & close_empty_q & ~close_waiting & ~ring_reads_due & ~same_address &
-                      ~ring_read & ~write_now & ~clearing;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -162,20 +169,27 @@ module fdl_ring_buffer (
       close_empty_q   <= 1'b0;
       close_half_q    <= 1'b0;
       close_ts_q      <= 7'd0;
+      close_lines_q   <= 2'd0;
     end else if (close_valid) begin
       close_pending_q <= 1'b1;
       close_empty_q   <= close_empty;
       close_half_q    <= 1'b0;
       close_ts_q      <= close_ts;
-    end else if (empty_write) begin
-      close_pending_q <= ~close_half_q;
-      close_half_q    <= ~close_half_q;
-    end else if (flush_start | flush_end) begin
-      close_pending_q <= 1'b0;
+      close_lines_q   <= lines_now;
+    end else begin
+      close_lines_q <= close_lines_q + {1'b0, line_start & close_waiting} -
+                       {1'b0, end_one_wave & (close_lines_q != 2'd0)};
+      if (empty_write) begin
+        close_pending_q <= ~close_half_q;
+        close_half_q    <= ~close_half_q;
+      end else if (flush_start | flush_end) begin
+        close_pending_q <= 1'b0;
+      end
     end
   end
 
   assign close_pending = close_pending_q;
+  assign zero_pending  = close_pending_q & close_empty_q;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -225,7 +239,7 @@ module fdl_ring_buffer (
       if (active_q & finishing_q & all_committed & ~assembly_valid_q & ~write_valid_q) begin
         active_q    <= 1'b0;
         finishing_q <= 1'b0;
-      end else if (closing | flush_start) begin
+      end else if (closing | (flush_start & active_q)) begin
         finishing_q <= 1'b1;
       end
     end

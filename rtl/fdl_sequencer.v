@@ -23,7 +23,7 @@ module fdl_sequencer (
   input         line_room,
   input         output_idle,
   input         close_valid,
-  input         close_pending,
+  input         zero_pending,
   output        close_waiting,
   output        ring_reads_due,
   output        clearing,
@@ -252,8 +252,8 @@ module fdl_sequencer (
 
   // A line delivered before the ring buffer's pending close is older than
   // the closed timestep and is taken as usual. The first line of a later
-  // timestep waits until the close is carried out, since it may read the
-  // closed timestep's words.
+  // timestep waits for the zero words of a closed empty timestep, which it
+  // may read.
   reg close_waiting_q;
 
   always @(posedge clk) begin
@@ -279,7 +279,7 @@ module fdl_sequencer (
                    & ~clearing
                    & take_window
                    & line_room
-                   & (~next_first | (timestep_open & ~(close_pending & ~close_waiting_q)));
+                   & (~next_first | (timestep_open & ~(zero_pending & ~close_waiting_q)));
 
   always @(posedge clk) begin
     if (rst) begin

@@ -94,6 +94,7 @@ module fdl_unit #(
   wire         close_empty;
   wire [6:0]   close_ts;
   wire         close_pending;
+  wire         zero_pending;
   wire         close_waiting;
   wire         ring_reads_due;
 
@@ -281,7 +282,7 @@ module fdl_unit #(
     .line_room           (line_room),
     .output_idle         (output_idle),
     .close_valid         (close_valid),
-    .close_pending       (close_pending),
+    .zero_pending        (zero_pending),
     .close_waiting       (close_waiting),
     .ring_reads_due      (ring_reads_due),
     .clearing            (clearing),
@@ -439,6 +440,7 @@ module fdl_unit #(
     .close_waiting      (close_waiting),
     .ring_reads_due     (ring_reads_due),
     .close_pending      (close_pending),
+    .zero_pending       (zero_pending),
     .wave_valid         (wave_valid),
     .wave_ready         (wave_ready),
     .wave_slot          (wave_slot),
