@@ -83,7 +83,9 @@ reason = "sample header bits 157:156 are named by no field and ignored (interfac
 # The empty runs read the zero words of timesteps without a processed line
 # where the words of 128 timesteps before still hold waves. The last of
 # them closes such timesteps across the ring reads and write-back of the
-# line before.
+# line before. The order runs read words that a timestep closed without
+# its last active line writes near them: behind a history stall, behind a
+# line's take, after 128 empty timesteps and after 127.
 [[extra_bench]]
 top      = "fdl_turnaround_tb"
 files    = ["tb/fdl_model.sv", "tb/fdl_stimulus.sv", "tests/fdl_turnaround_tb.sv"]
@@ -93,7 +95,11 @@ plusargs = ["+test=turnaround",
             "+test=empty +case=odd",
             "+test=empty +case=several",
             "+test=empty +case=consecutive",
-            "+test=empty +case=closing"]
+            "+test=empty +case=closing",
+            "+test=order +case=stalled",
+            "+test=order +case=waiting",
+            "+test=order +case=long",
+            "+test=order +case=aliased"]
 
 # The workload run at two further seeds, so that the mutant and coverage
 # checks also see other sample, coefficient and broadcast data at full load

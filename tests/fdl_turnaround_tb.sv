@@ -84,6 +84,7 @@ module fdl_turnaround_tb;
   string fail_reason;
   bit    rst_level;
   int    last_sample_cycle;
+  bit    history_stalled;
   int    count_history;
   int    count_free;
   int    worst_free_latency;
@@ -106,7 +107,7 @@ module fdl_turnaround_tb;
       smp_valid = 1'b0;
       smp_data  = stimulus.rand_beat();
     end
-    hist_ready     = 1'b1;
+    hist_ready     = ~history_stalled;
     bcast_in_valid = 1'b0;
     bcast_in_data  = '0;
     scan_en        = 1'b0;
@@ -124,25 +125,28 @@ module fdl_turnaround_tb;
         fail($sformatf("unexpected history beat %h", hist_data));
         return;
       end
-      head = expect_q.pop_front();
+      head = expect_q[0];
       if (hist_data !== head.data)
         fail($sformatf("history beat %0d: expected %h, seen %h", count_history, head.data, hist_data));
-      count_history++;
-      last_progress = cycle;
-      if (head.data[95:94] == 2'd0 && head.data[72] && head.free) begin
-        latency = cycle - head.accept_cycle;
-        count_free++;
-        if (latency > worst_free_latency)
-          worst_free_latency = latency;
-        if (latency > LATENCY_LIMIT)
-          fail($sformatf("line %0d left %0d cycles after its last beat, limit %0d", head.data[75:73], latency, LATENCY_LIMIT));
+      if (hist_ready) begin
+        void'(expect_q.pop_front());
+        count_history++;
+        last_progress = cycle;
+        if (head.data[95:94] == 2'd0 && head.data[72] && head.free) begin
+          latency = cycle - head.accept_cycle;
+          count_free++;
+          if (latency > worst_free_latency)
+            worst_free_latency = latency;
+          if (latency > LATENCY_LIMIT)
+            fail($sformatf("line %0d left %0d cycles after its last beat, limit %0d", head.data[75:73], latency, LATENCY_LIMIT));
+        end
       end
     end
 
     // sample stream
     if (smp_valid && smp_ready === 1'b1) begin
       beat = stimulus.offer_q[0].beat;
-      head.free = (expect_q.size() == 0);
+      head.free = (expect_q.size() == 0) && !history_stalled;
       model.accept(beat);
       if (model.error != "")
         fail($sformatf("model: %s", model.error));
@@ -228,10 +232,18 @@ module fdl_turnaround_tb;
     sweep('{0, 1, 14, 15}, 96, 124, 4);
 
     // Line 1 sends only its even beat, which is discarded, so line 0 is not
-    // flagged last and the next timestep closes the ring words
+    // flagged last and the next timestep closes the ring words. Every delay
+    // is offered, so that the next line meets each cycle between the history
+    // beat of line 0 and its end 1 wave.
     stimulus.offer_write(ADDR_ACTIVE, 144'h03);
     beats('{0, 1, 2}, 200);
-    sweep('{0, 1, 2}, 96, 124, 2);
+    sweep('{0, 1, 2}, 96, 124, 1);
+
+    // A lone tag 0 between two timesteps of line 0, so that the zero words of
+    // the empty timestep meet each of the walker's last writes
+    stimulus.offer_write(ADDR_ACTIVE, 144'h01);
+    beats('{0, 1}, 200);
+    sweep('{0, 0, 1}, 96, 124, 1);
 
     // Line 4 opens the timestep, so its zero groups 0 and 1 wait behind the
     // ring reads of line 5 or 6, and its end 1 wave opens group 3 while they
@@ -351,6 +363,114 @@ module fdl_turnaround_tb;
     endcase
   endtask
 
+  // Lines at a shift of 16 with delays of one or two timesteps
+  task automatic configure_lines(bit [7:0] lines);
+    for (int line = 0; line < 8; line++)
+      if (lines[line]) begin
+        stimulus.offer_coefficients(line, STYLE_SANE, 16);
+        set_delays(line, stimulus.rand_range(1, 2), stimulus.rand_range(1, 2));
+      end
+  endtask
+
+  // The fraction of group 1 is never 0, so that the older word of its pair
+  // counts in the result
+  task automatic set_delays(int line, int d0, int d1);
+    stimulus.offer_line_register(line, 16, d0, stimulus.rand_range(0, 4095), d1, stimulus.rand_range(1, 4095));
+  endtask
+
+  task automatic timesteps(int count);
+    for (int k = 0; k < count; k++)
+      stimulus.offer_timestep();
+  endtask
+
+  // Lines 0 to 3 at D0 = 1 and D1 = 2 after 128 timesteps of every line,
+  // then timestep m with lines 0 and 7 active. Tag 14 of m is discarded by
+  // the tag 0 after it, so m ends without the last line that would close
+  // its words.
+  task automatic open_timestep();
+    configure_lines(8'hFF);
+    for (int line = 0; line < 4; line++)
+      set_delays(line, 1, 2);
+    stimulus.offer_write(ADDR_ACTIVE, 144'hFF);
+    timesteps(128);
+    stimulus.offer_write(ADDR_ACTIVE, 144'h81);
+    timesteps(1);
+    for (int tag = 0; tag < 15; tag++)
+      stimulus.offer_sample(tag);
+    stimulus.offer_write(ADDR_ACTIVE, 144'h00);
+  endtask
+
+  // In each case a line reads ring words at an address that another
+  // timestep near it writes as well, so a write out of order gives a wrong
+  // history beat
+  task automatic test_order();
+    case (case_name)
+      // Line 5 of timestep n waits for room in the history queue while the
+      // empty timestep n+1 is closed. The zero words of n+1 take the address
+      // of n-127, which line 5 reads at D1 = 126.
+      "stalled": begin
+        configure_lines(8'hFF);
+        set_delays(5, 1, 126);
+        stimulus.offer_write(ADDR_ACTIVE, 144'hFF);
+        timesteps(130);
+        drain();
+
+        // line 5 of n-2 and n-1 fills the history queue
+        history_stalled = 1'b1;
+        stimulus.offer_write(ADDR_ACTIVE, 144'h20);
+        timesteps(2);
+
+        // line 5 of n, then n+1 empty and closed
+        stimulus.offer_sample(0);
+        stimulus.offer_write(ADDR_ACTIVE, 144'h00);
+        for (int tag = 1; tag < 16; tag++)
+          stimulus.offer_sample(tag);
+        timesteps(1);
+        stimulus.offer_sample(0);
+
+        while (stimulus.offer_q.size() > 0)
+          @(cycle_event);
+        run_cycles(200);
+        history_stalled = 1'b0;
+      end
+
+      // Line 1 alone opens timestep n and is taken 102 cycles after line 3
+      // of n-1. Before that a lone odd beat and a tag 0 close the empty
+      // timestep n+1, whose zero words line 1 reads at D1 = 126.
+      "waiting": begin
+        configure_lines(8'h0F);
+        set_delays(1, 1, 126);
+        stimulus.offer_write(ADDR_ACTIVE, 144'h0F);
+        for (int k = 0; k < 130; k++)
+          stimulus.offer_tags('{0, 1, 2, 3, 4, 5, 6, 7});
+        stimulus.offer_tags('{2, 3, 1, 0});
+      end
+
+      // After 128 empty timesteps line 0 reads the zero words of m+128 at
+      // D0 = 1, which the words of m must not overwrite
+      "long": begin
+        open_timestep();
+        timesteps(128);
+        stimulus.offer_write(ADDR_ACTIVE, 144'h0F);
+        timesteps(1);
+      end
+
+      // After 127 empty timesteps line 1 opens m+128, which has the
+      // timestep number of m, so the words of m must be closed first. Line
+      // 0 reads the words of m+128 three timesteps later at D1 = 2.
+      "aliased": begin
+        open_timestep();
+        timesteps(127);
+        stimulus.offer_write(ADDR_ACTIVE, 144'h0E);
+        timesteps(3);
+        stimulus.offer_write(ADDR_ACTIVE, 144'h81);
+        timesteps(1);
+      end
+
+      default: fail($sformatf("unknown case %s", case_name));
+    endcase
+  endtask
+
   // =========================================================================
   // Main
   // =========================================================================
@@ -365,10 +485,11 @@ module fdl_turnaround_tb;
     failed             = 1'b0;
     fail_reason        = "";
     cycle              = 0;
-    cycle_limit        = 60000;
+    cycle_limit        = (test_name == "order") ? 150000 : 60000;
     last_progress      = 0;
     rst_level          = 1'b0;
     last_sample_cycle  = 0;
+    history_stalled    = 1'b0;
     count_history      = 0;
     count_free         = 0;
     worst_free_latency = 0;
@@ -410,6 +531,7 @@ module fdl_turnaround_tb;
     case (test_name)
       "turnaround": test_turnaround();
       "empty":      test_empty();
+      "order":      test_order();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
