@@ -30,8 +30,11 @@ was eased. The last column names the test or run that covers the finding, and it
        so lines 0 and 2 read stale far-end waves.
      - high
      - A word is written once the walker has passed its last processed slot; other slots are written as zero. A timestep
-       without a processed line writes six zero words when the next timestep starts.
-     - bench run ``test=sparse`` and turnaround bench runs ``test=empty``; pass (signoff bench and coverage)
+       whose last active line is not processed is closed when the next timestep starts and every earlier line has been
+       taken. Without a processed line it then writes six zero words, after the earlier lines' ring reads and before
+       any later line is taken.
+     - bench run ``test=sparse`` and turnaround bench runs ``test=empty`` and ``test=order``; pass (signoff bench and
+       coverage)
    * - R3
      - All 16 beats back to back. A two-line buffer takes line 1 while line 0 issues, and later lines leave 50 to 80 cycles
        past the 112-cycle limit.

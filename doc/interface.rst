@@ -114,9 +114,11 @@ beats are accepted at a rate of at least one beat every 8 cycles.
 memory clear that follows (section 6). Otherwise it is high when the unit can take a beat. To hold the line latency, the unit
 takes the beats of the next line only when the line being processed is within a few cycles of its last issue cycle, so
 ``smp_ready`` is low for most of each line's 80 issue cycles while lines stream. Beats that are discarded or that carry
-configuration wait in the same order. A sample beat that starts a timestep after a timestep without a processed line is
-held while the zero words of the earlier empty timestep are written (section 9), which takes at least two cycles, so
-timestep starts after empty timesteps are accepted at most one every three cycles.
+configuration wait in the same order. A timestep whose last active line is not processed (no line processed, or the
+beats of that line discarded) is closed by the sample beat that starts the next timestep. Such a beat is held while the
+close of an earlier timestep of this kind is still carried out (section 9). That close waits for the lines of earlier
+timesteps, so a history stall can stop the sample stream at such a beat, and timestep starts that follow empty
+timesteps are accepted at most one every three cycles.
 
 4 History Stream
 ================
@@ -276,11 +278,17 @@ line end k, and slots 16 and 17 are always zero. Word group q = floor(k / 3) hol
 q mod 3 at address 128 * floor(q / 3) + (n mod 128). Slot 3q+j occupies word bits [72j+71:72j], phase a in the lowest 24
 bits, and bits [255:216] are zero.
 
-Every timestep writes all six word groups of its own address once, whole, and the writes of timestep n-1 are complete
-before the first line of timestep n reads. A slot whose line is not processed in that timestep (inactive, or its beats
-discarded) is written as zero. A timestep in which no line is processed therefore writes six zero words, when the next
-timestep starts. A read in timestep n uses timesteps n-D and n-D-1 with D between 1 and 126, so it never meets the word
-that timestep n writes.
+Every timestep writes all six word groups of its own address once, whole. A slot whose line is not processed in that
+timestep (inactive, or its beats discarded) is written as zero. A read in timestep n uses timesteps n-D and n-D-1 with D
+between 1 and 126, so it never meets the word that timestep n writes. A line of timestep n-1 with D = 126 reads the word
+of timestep n-128 at the same address, so the words of timestep n are written after every line of the earlier
+timesteps has made its ring reads, and they are complete before any line of a later timestep reads.
+
+The words of a timestep are closed by its last active line. When that line is not processed, the sample beat that
+starts the next timestep closes them. A timestep with processed lines then writes its words after the last of those
+lines, and a timestep without a processed line writes six zero words once every earlier line has made its ring reads.
+No line of a later timestep is taken before these zero words are written. This holds for any number of such timesteps
+in a row, 128 and more included.
 
 10 Order Where Requests Meet
 ============================

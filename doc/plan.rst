@@ -199,8 +199,8 @@ A reset drops the line in the output stage with its partly written entry and wav
 for queued beats (section 6). The operation counter with its running and holding bits, the stage valid bits, the pointers,
 the reservation count and the valid bits of the output and wave registers are reset. The operand registers, the entries
 and the wave data are not. The ring buffer's side of the wave handshake is reset with it: the write walker's timestep
-state, the valid bits of the group in assembly and of the write register, the count of lines in flight and the closing bit
-of section 7. A wave that arrives after a reset therefore never moves a stale group over a cleared word.
+state, the valid bits of the group in assembly and of the write register, the count of lines in flight and the pending
+close of section 6. A wave that arrives after a reset therefore never moves a stale group over a cleared word.
 
 5 Issue Schedule
 ================
@@ -295,11 +295,25 @@ is taken from the output stage only when the write register is free (``wave_read
 never overwritten. The first ring read of a timestep comes only after every ring word of the previous timestep has been
 written (section 7).
 
-A timestep in which no line is processed writes six zero words at its own address. The ingress flags such a timestep
-when the beat that starts the next one leaves the beat register, and the ring buffer then writes the three macros at
-once, one half of the address range per cycle, in cycles without a ring read or a write of the walker. While these two
-writes are pending, the ingress holds the next beat that would close another empty timestep, and the sequencer holds the
-first line of a new timestep.
+The walker closes the words of a timestep on the end 1 wave of its last active line, which the sequencer flags final.
+When that line is not processed, the beat that starts the next timestep closes the timestep instead. The ingress then
+passes a close with the old timestep number and a bit that tells whether any line was processed, and the ring buffer
+keeps it until it is carried out. A close acts only once every line delivered before it has been taken. The sequencer
+flags a line that waits in the sample buffer when the close arrives, and clears the flag at its take.
+
+- With processed lines, the ring buffer counts the lines delivered before the close that have not sent their end 1
+  wave. The walker closes the timestep on the end 1 wave that brings the count to zero, as on a wave flagged final, or
+  at once if the count is already zero.
+- Without one, the ring buffer writes six zero words at the closed timestep's address, the three macros at once, one
+  half of the address range per cycle. It writes them once no taken line has a ring read to come, and never while the
+  walker still writes a timestep with the same 7-bit number. The zero words take the macros ahead of the walker, whose
+  write then waits a cycle, and the sequencer holds the first line of any later timestep until they are written.
+
+While a close is pending, the ingress holds the next beat that would pass another one. A line's first-line bit comes
+from the ingress (no line processed before it in its timestep), because the 7-bit timestep number repeats after 128
+timesteps. The zero words therefore follow every ring read of the lines before and come before any read of the lines
+after, for any number of empty timesteps in a row and however long the lines before are held by a history stall or by
+their take. The words of a timestep whose last active line was discarded keep the bounds of section 7.
 
 7 Throughput and Latency
 ========================
@@ -340,22 +354,28 @@ before the next line reloads them in step 131. W(1) is then taken by step 120.
 Every ring word of a timestep is written before the first ring read of the next one. After the last line of a timestep no
 ring read holds a write back, so its end 1 wave is taken in step 116 and at most six word writes follow, the last in
 step 123. The first line of the next timestep is therefore taken no earlier than step 126 - 22 = 104 of the line before,
-so its first ring read (its own step 22) comes in step 124 or later. Except behind an empty timestep (below), the take does not wait for the ring buffer itself,
-which would move a take after a lone line from step 109 to step 123 and its latency to 120 cycles. If the ring reads move
+so its first ring read (its own step 22) comes in step 124 or later. Except behind an empty timestep (below), the take
+does not wait for the ring buffer itself, which would move a take after a lone line from step 109 to step 123 and its latency
+to 120 cycles. If the ring reads move
 to an earlier first step, the bound becomes 126 minus that step. In the workload the last line is taken about 566 cycles
 into its timestep, so its writes end near cycle 690, well before the next timestep's beats at 1,000.
 
-The zero words of an empty timestep are flagged when the beat that starts the next timestep leaves the beat register,
-at least two cycles before that timestep's first line can be taken. They need two cycles without a ring read or a walker
-write, and the ring reads of a line leave two cycles free in every four, so the hold on the first line of the new
-timestep lasts a few cycles at most, and it never applies when no timestep is empty. Timestep starts that follow empty
-timesteps are accepted at most one every three cycles.
+A timestep whose last active line was discarded is closed on the end 1 wave of its last processed line, or, if the
+next timestep starts later, at that start. In the first case the words are complete by step 123 of that line, as for a
+line flagged final. In the second the walker writes at most six words from the start, one a cycle, with no ring read
+in their way, while the next timestep's first line reads 19 cycles after its take at the earliest. The take therefore
+does not wait for this close. A variant of the RTL that held it until the walker began to close measured 115 cycles of
+latency for a line whose beats came between the history beat and the end 1 wave of the line before.
 
-The ring buffer closes the words of a timestep when the end 1 wave of its last active line arrives (flagged final), or,
-when that line's beats were discarded, on the first line of the next timestep. That line can now be taken while the line
-before it still has its waves to send. The ring buffer then keeps a closing bit, and the end 1 wave of the line in flight
-closes the timestep, as a wave flagged final would. The take bound allows at most one such line, because the line before
-it sent its waves by step 40 of the line taken last.
+Behind an empty timestep the sequencer holds the first line of the next timestep until the zero words are written. They
+need the last line taken to have made its ring reads (its step 35), and then two cycles from the close, since they go
+ahead of the walker's writes. The close comes with the first beat of the next timestep, so the hold adds at most a
+cycle to a take that the step 104 bound allows, and the turnaround bench measures 107 cycles of latency behind an empty
+timestep at every delay from 96 to 124 cycles. A zero word can delay a walker write by a cycle, and a run of empty timesteps by up to two cycles in every
+three. The first line of a later timestep is taken only after the last of them, and the walker then has at most six
+writes left, before that line's first ring read 19 cycles later. Closes pass the ingress one at a time, so timestep
+starts that follow empty timesteps are accepted at most one every three cycles. None of this applies when every
+timestep processes its last active line.
 
 The history queue holds four beats, as the interface specification fixes it (section 4). Two lines can hold reservations
 at once, because the next line is taken in step 82 of the line before, while that line's beats are written in steps 101 to

@@ -111,8 +111,8 @@ A second bench, ``tests/fdl_turnaround_tb.sv``, drives the same ports with the s
 extra bench of the sign-off configuration, so it runs in the mutant and coverage checks but not in the bench check. It
 offers the first beat of each timestep a set number of cycles after the last sample beat before it, so that the next
 timestep meets every step of the last line's output and ring write-back. Every line has delays of one or two timesteps,
-so it reads the ring words that the timestep before has just written. ``hist_ready`` stays high. Its cases are listed
-below.
+so it reads the ring words that the timestep before has just written. ``hist_ready`` stays high except in one case of
+``+test=order``, and a beat accepted during a stall is not counted as free of contention. Its cases are listed below.
 
 ==============================  ==================================================================================
 Case                            Stimulus
@@ -121,7 +121,10 @@ line 0 alone                    mask 0x01, next timestep offered 92 to 130 cycle
                                 groups follow the last wave
 line 7 alone, lines 0 and 7     masks 0x80 and 0x81, 96 to 124 cycles
 missing last line               mask 0x03 with the odd beat of line 1 left out, so line 0 is not flagged last and
-                                the next timestep closes the ring words
+                                the next timestep closes the ring words, offered 96 to 124 cycles after the last beat
+                                in steps of one cycle
+empty timestep                  mask 0x01, a lone tag 0 between two timesteps of line 0, 96 to 124 cycles in steps of
+                                one cycle, so that the zero words meet each of the walker's last writes
 held wave                       masks 0x30 and 0x50, the second line taken at steps 82 to 100 of line 4, so that
                                 the end 1 wave of line 4 waits for the write register behind ring reads; then the
                                 same after 127 timesteps without a line, whose words are written zero in place of
@@ -146,11 +149,35 @@ Case                            Stimulus
                                 steps of 3, so that the zero writes wait behind ring reads
 ==============================  ==================================================================================
 
+The run ``+test=order`` takes one of four cases, in which a line reads ring words at an address that a timestep closed
+without its last active line also writes (Interface Specification section 9). Every ring word first holds waves.
+
+==============================  ==================================================================================
+Case                            Stimulus
+==============================  ==================================================================================
+``stalled``                     ``LINE5`` D1 = 126, ``hist_ready`` low while line 5 of timesteps n-2 and n-1 fills
+                                the history queue, line 5 of n complete and waiting, n+1 empty and closed by a
+                                tag 0; ``hist_ready`` high again 200 cycles later
+``waiting``                     lines 0 to 3, ``LINE1`` D1 = 126, timestep n holds line 1 alone and waits for its
+                                take, n+1 is a lone tag 1 closed by a tag 0
+``long``                        ``ACTIVE`` = 0x81 with tag 14 of timestep m discarded, 128 timesteps with
+                                ``ACTIVE`` = 0, then lines 0 to 3 with D0 = 1 and D1 = 2
+``aliased``                     as ``long`` with 127 empty timesteps, then ``ACTIVE`` = 0x0E so that line 1 opens
+                                timestep m+128, which has the timestep number of m, and line 0 reading m+128
+                                three timesteps later
+==============================  ==================================================================================
+
+Each of the four cases fails on the RTL of ``317c64a``, which wrote the zero words in the order in which the ingress
+closed the timesteps and left the words of timestep m open. The first failing lines were ``history beat 2084:
+expected 00000a0001a5..., seen 00000a00017f...`` (``stalled``), ``history beat 1040`` (``waiting``), ``history beat
+2054`` (``long``) and ``history beat 2072`` (``aliased``).
+
 Every history beat is checked bit for bit against the model. A line whose last beat is accepted after every earlier
 history beat has left meets no contention, and its end 1 beat must leave within 112 cycles of that beat. The bench was
-run on four scratch copies of the RTL, each of which fails it: the first line of a timestep held to step 123 of the line
-before (114 cycles), the same line taken from step 96 (history beat 2 wrong), a ring buffer without the closing bit
-(history beat 148 wrong), and a ring buffer that takes every wave at once (history beat 354 wrong).
+run on four scratch copies of an earlier RTL, each of which fails it: the first line of a timestep held to step 123 of
+the line before (114 cycles), the same line taken from step 96 (history beat 2 wrong), a ring buffer without the
+closing bit that the pending close of Design Plan section 6 has since replaced (history beat 148 wrong), and a ring
+buffer that takes every wave at once (history beat 354 wrong).
 
 3 Results
 =========
@@ -181,11 +208,12 @@ exclusion.
 ==========  ============  ==========  =====================================
 Measure     Covered       Percent     Not covered
 ==========  ============  ==========  =====================================
-lines       853 of 854    99.9        ``rtl/fdl_sequencer.v:99``
-branches    357 of 359    99.4        ``rtl/fdl_sequencer.v:99`` (case), ``rtl/fdl_output.v:265`` (else)
+lines       862 of 863    99.9        ``rtl/fdl_sequencer.v:102``
+branches    360 of 362    99.4        ``rtl/fdl_sequencer.v:102`` (case), ``rtl/fdl_output.v:265`` (else)
 ==========  ============  ==========  =====================================
 
-These counts are those of the RTL with the zero writes of empty timesteps (``6dce004``). Line 99 is the item for pole 0 of the function ``factor_word``, which no input can reach. The sequencer calls the function
+These counts are those of the RTL with the pending close of Design Plan section 6 (``70c807f``). Line 102 is the item
+for pole 0 of the function ``factor_word``, which no input can reach. The sequencer calls the function
 for a factor word only at steps 7 and later, so for poles 1 to 19, and reads word 0 of a line at the take itself.
 
 3.3 Mutants
@@ -223,6 +251,16 @@ mutant 14 inverts the clock at the pin of a gate, and mutant 16 holds the coeffi
 macro's ``ce_in`` pin. The two survivors are mutants 0 and 18 of section 5, both in the lanes, and no bench catches them.
 On ``6dce004`` the draw over all modules again catches 28 of 30 (26 by the locked bench alone, 86.7%), with the same two
 survivors, and the control draw 20 of 20.
+
+On ``70c807f`` the draw over all modules catches 28 of 30, with the same two survivors and three mutants proved equal,
+and the control draw 20 of 20. The locked bench alone catches 25 of the 30 (83.3%), under the bar of 26 that a
+release run applies to it. Besides mutants 14 and 16, mutant 19 is caught only by the turnaround bench. It keeps
+``flush_end`` at 0, so a close that meets the end 1 wave of the last line delivered before it acts one cycle later, and
+the walker's last word of that timestep comes two cycles after the next timestep's first line has read it
+(``+test=turnaround``, history beat 148 wrong). Without the mutant that word is written one cycle before the read, as
+the schedule of Design Plan section 7 allows. The locked bench's runs at seeds 1 to 12 of ``+test=sparse``,
+``stream``, ``extremes``, ``backpressure``, ``config`` and ``reset`` were run on a scratch copy of the RTL with this
+change, and none of them fails.
 
 3.4 Further Seeds
 -----------------
@@ -479,3 +517,7 @@ The weaknesses below are known and remain open.
 - Sign-off and CI make every run at seed 1 only. Seeds 2 to 11 are run by ``make seeds`` (section 3.4) outside CI.
 - The bench never raises ``scan_en`` and does not check ``scan_out``.
 - The four-state check covers the RTL only, and its traffic uses two lines at a shift of 16.
+- Behind a timestep whose last active line was discarded, the first line of the next timestep is taken without waiting
+  for the words to be closed (Design Plan section 7). That they are complete before its first ring read rests on the
+  schedule, as for a timestep closed by its last line, and no assertion checks it. The runs ``+test=turnaround``
+  (missing last line) and ``+test=order +case=long`` reach the case.
