@@ -167,6 +167,14 @@ Case                            Stimulus
                                 three timesteps later
 ==============================  ==================================================================================
 
+The run ``+test=ring`` draws 500 random rounds after 130 timesteps of every line: ``ACTIVE`` writes (0 in 15% of
+them), new delays biased to 1, 2 and 120 to 126, runs of 1 to 10 or 120 to 300 empty timesteps, and timesteps in which
+each line is processed, sends only one beat or none, offered 0 to 260 cycles after the last sample beat. With
+``+stall`` the history stream also stalls for 1 to 600 cycles at random, and no line is then counted as free of
+contention. Sign-off runs seed 1 without stalls and seed 2 with them. On the RTL of ``317c64a`` seeds 1 to 6 fail with
+and without stalls (wrong history beats). On ``f6f9df6`` seeds 1 to 3 without stalls fail on the 112-cycle limit (113
+cycles). On ``70c807f`` all twelve pass, with 107 cycles at most.
+
 Each of the four cases fails on the RTL of ``317c64a``, which wrote the zero words in the order in which the ingress
 closed the timesteps and left the words of timestep m open. The first failing lines were ``history beat 2084:
 expected 00000a0001a5..., seen 00000a00017f...`` (``stalled``), ``history beat 1040`` (``waiting``), ``history beat

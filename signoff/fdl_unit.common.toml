@@ -85,7 +85,9 @@ reason = "sample header bits 157:156 are named by no field and ignored (interfac
 # them closes such timesteps across the ring reads and write-back of the
 # line before. The order runs read words that a timestep closed without
 # its last active line writes near them: behind a history stall, behind a
-# line's take, after 128 empty timesteps and after 127.
+# line's take, after 128 empty timesteps and after 127. The ring runs draw
+# such timesteps at random, with delays near 1, 2 and 126, the second with
+# random history stalls.
 [[extra_bench]]
 top      = "fdl_turnaround_tb"
 files    = ["tb/fdl_model.sv", "tb/fdl_stimulus.sv", "tests/fdl_turnaround_tb.sv"]
@@ -99,7 +101,9 @@ plusargs = ["+test=turnaround",
             "+test=order +case=stalled",
             "+test=order +case=waiting",
             "+test=order +case=long",
-            "+test=order +case=aliased"]
+            "+test=order +case=aliased",
+            "+test=ring +seed=1",
+            "+test=ring +seed=2 +stall"]
 
 # The workload run at two further seeds, so that the mutant and coverage
 # checks also see other sample, coefficient and broadcast data at full load

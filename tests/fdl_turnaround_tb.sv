@@ -77,6 +77,7 @@ module fdl_turnaround_tb;
 
   string test_name;
   string case_name;
+  int    seed;
   int    cycle;
   int    cycle_limit;
   int    last_progress;
@@ -85,6 +86,8 @@ module fdl_turnaround_tb;
   bit    rst_level;
   int    last_sample_cycle;
   bit    history_stalled;
+  bit    random_stalls;
+  int    stall_left;
   int    count_history;
   int    count_free;
   int    worst_free_latency;
@@ -106,6 +109,13 @@ module fdl_turnaround_tb;
     end else begin
       smp_valid = 1'b0;
       smp_data  = stimulus.rand_beat();
+    end
+    if (random_stalls) begin
+      if (stall_left > 0)
+        stall_left--;
+      else if (stimulus.rand_range(0, 300) == 0)
+        stall_left = stimulus.rand_range(1, 600);
+      history_stalled = (stall_left > 0);
     end
     hist_ready     = ~history_stalled;
     bcast_in_valid = 1'b0;
@@ -146,7 +156,7 @@ module fdl_turnaround_tb;
     // sample stream
     if (smp_valid && smp_ready === 1'b1) begin
       beat = stimulus.offer_q[0].beat;
-      head.free = (expect_q.size() == 0) && !history_stalled;
+      head.free = (expect_q.size() == 0) && !history_stalled && !random_stalls;
       model.accept(beat);
       if (model.error != "")
         fail($sformatf("model: %s", model.error));
@@ -471,6 +481,92 @@ module fdl_turnaround_tb;
     endcase
   endtask
 
+
+  // Delays biased to the ends of the range, where a line reads the words
+  // that the timestep before or the one 127 back wrote
+  function automatic int ring_delay();
+    case (stimulus.rand_range(0, 5))
+      0:       return 1;
+      1:       return 2;
+      2:       return 126;
+      3:       return 125;
+      4:       return stimulus.rand_range(120, 126);
+      default: return stimulus.rand_range(1, 126);
+    endcase
+  endfunction
+
+  task automatic ring_lines();
+    for (int line = 0; line < 8; line++)
+      stimulus.offer_line_register(line, 16, ring_delay(), stimulus.rand_range(0, 4095), ring_delay(),
+                                   stimulus.rand_range(1, 4095));
+  endtask
+
+  // Random rounds after 130 timesteps of every line: mask writes, new
+  // delays, runs of empty timesteps (up to 300), and timesteps in which each
+  // line is processed, sends one beat only or none, offered 0 to 260 cycles
+  // after the last sample beat
+  task automatic test_ring();
+    int kind;
+    int count;
+    int style;
+    int delay;
+    int outcome;
+    bit first;
+
+    for (int line = 0; line < 8; line++)
+      stimulus.offer_coefficients(line, STYLE_SANE, 16);
+    ring_lines();
+    stimulus.offer_write(ADDR_ACTIVE, 144'hFF);
+    timesteps(130);
+    drain();
+    random_stalls = $test$plusargs("stall");
+
+    for (int round = 0; round < 500; round++) begin
+      kind = stimulus.rand_range(0, 19);
+      if (kind < 2) begin
+        stimulus.offer_write(ADDR_ACTIVE, stimulus.chance(15) ? 144'h00 : 144'(stimulus.rand_range(1, 255)));
+      end else if (kind < 3) begin
+        ring_lines();
+      end else if (kind < 5) begin
+        count = stimulus.chance(30) ? stimulus.rand_range(120, 300) : stimulus.rand_range(1, 10);
+        style = stimulus.rand_range(0, 3);
+        for (int k = 0; k < count; k++)
+          case (style)
+            0:       stimulus.offer_sample(0);
+            1:       stimulus.offer_sample(stimulus.rand_range(0, 15));
+            2:       stimulus.offer_sample(15);
+            default: stimulus.offer_sample(1);
+          endcase
+      end else begin
+        first = 1'b1;
+        delay = stimulus.rand_range(0, 260);
+        for (int line = 0; line < 8; line++) begin
+          outcome = stimulus.rand_range(0, 9);
+          if (outcome < 6) begin
+            stimulus.offer_sample(2*line, 16, 13, -1, first ? last_sample_cycle + delay : 0);
+            stimulus.offer_sample(2*line + 1);
+            first = 1'b0;
+          end else if (outcome == 6) begin
+            stimulus.offer_sample(2*line, 16, 13, -1, first ? last_sample_cycle + delay : 0);
+            first = 1'b0;
+          end else if (outcome == 7) begin
+            stimulus.offer_sample(2*line + 1, 16, 13, -1, first ? last_sample_cycle + delay : 0);
+            first = 1'b0;
+          end
+        end
+        if (first)
+          stimulus.offer_sample(0, 16, 13, -1, last_sample_cycle + delay);
+      end
+      while (stimulus.offer_q.size() > 40)
+        @(cycle_event);
+    end
+
+    while (stimulus.offer_q.size() > 0)
+      @(cycle_event);
+    random_stalls   = 1'b0;
+    history_stalled = 1'b0;
+  endtask
+
   // =========================================================================
   // Main
   // =========================================================================
@@ -481,15 +577,19 @@ module fdl_turnaround_tb;
       case_name = "discarded";
 
     model              = new();
-    stimulus           = new(7);
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 7;
+    stimulus           = new(seed);
     failed             = 1'b0;
     fail_reason        = "";
     cycle              = 0;
-    cycle_limit        = (test_name == "order") ? 150000 : 60000;
+    cycle_limit        = (test_name == "order" || test_name == "ring") ? 400000 : 60000;
     last_progress      = 0;
     rst_level          = 1'b0;
     last_sample_cycle  = 0;
     history_stalled    = 1'b0;
+    random_stalls      = 1'b0;
+    stall_left         = 0;
     count_history      = 0;
     count_free         = 0;
     worst_free_latency = 0;
@@ -532,6 +632,7 @@ module fdl_turnaround_tb;
       "turnaround": test_turnaround();
       "empty":      test_empty();
       "order":      test_order();
+      "ring":       test_ring();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
