@@ -27,7 +27,8 @@ module fdl_ingress (
   output         close_valid,
   output         close_empty,
   output [6:0]   close_ts,
-  input          close_pending
+  input          open_pending,
+  input          zero_pending
 );
 
   localparam [1:0] KIND_SAMPLE = 2'd0;
@@ -87,12 +88,13 @@ module fdl_ingress (
   wire       is_last     = (active_now_q >> line) == 8'd1;
 
   // A timestep whose last active line was not delivered is closed by the
-  // ring buffer, not by that line's final wave. Such a close waits while
-  // the ring buffer still carries out the one before.
+  // ring buffer, not by that line's final wave. The ring buffer keeps one
+  // close of each kind, so such a close waits behind one of its own kind.
   wire closes_open = is_sample & starts & seen_q & ~last_seen_q;
+  wire close_held  = line_seen_q ? open_pending : zero_pending;
 
   // A completing beat leaves only when the sample buffer takes its line
-  wire sample_pop = beat_valid_q & is_sample & (~completes | line_ready) & ~(closes_open & close_pending);
+  wire sample_pop = beat_valid_q & is_sample & (~completes | line_ready) & ~(closes_open & close_held);
   wire config_pop = beat_valid_q & is_config & cfg_done;
   wire other_pop  = beat_valid_q & ~is_sample & ~is_config;
   wire pop        = sample_pop | config_pop | other_pop;

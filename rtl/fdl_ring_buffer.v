@@ -28,10 +28,11 @@ module fdl_ring_buffer (
   input          close_valid,
   input          close_empty,
   input  [6:0]   close_ts,
-  input          close_waiting,
+  input          line_waiting,
   input          ring_reads_due,
-  output         close_pending,
+  output         open_pending,
   output         zero_pending,
+  output         zero_hold,
 
   input          wave_valid,
   output         wave_ready,
@@ -91,7 +92,8 @@ module fdl_ring_buffer (
   // ---------------------------------------------------------------------------
   // Timesteps closed without their last active line
   // ---------------------------------------------------------------------------
-  // Such a close acts once every line delivered before it has been taken.
+  // Such a close acts once every line delivered before it has been taken,
+  // that is after the next take if a line waits in the sample buffer.
   // A timestep with processed lines is then finished by the walker on the
   // end 1 wave of the last of those lines, or at once if it has been sent.
   // One without has its six groups written as zero, three macros at once
@@ -99,16 +101,18 @@ module fdl_ring_buffer (
   // while the walker still writes a timestep with the same number. The zero
   // words go ahead of the walker's writes, which have slack, and the
   // sequencer holds the next timestep's first line until they are written.
-  // The ingress holds the next close of either kind while one is pending.
-  reg       close_pending_q;
-  reg       close_empty_q;
-  reg       close_half_q;
-  reg [6:0] close_ts_q;
-  reg [1:0] close_lines_q;
+  // One close of each kind can be pending, each with its own flag for a line
+  // that waited in the sample buffer when it arrived.
+  reg       open_pending_q;
+  reg       open_waiting_q;
+  reg [1:0] open_lines_q;
+  reg       zero_pending_q;
+  reg       zero_waiting_q;
+  reg       zero_half_q;
+  reg [6:0] zero_ts_q;
 
-  wire same_address = active_q & (ts_q == close_ts_q);
-  wire empty_write  = close_pending_q & close_empty_q & ~close_waiting & ~ring_reads_due & ~same_address &
-                      ~ring_read & ~clearing;
+  wire same_address = active_q & (ts_q == zero_ts_q);
+  wire empty_write  = zero_pending_q & ~zero_waiting_q & ~ring_reads_due & ~same_address & ~ring_read & ~clearing;
 
   wire [2:0] wave_group    = slot_group(wave_slot);
   wire [1:0] wave_position = slot_position(wave_slot);
@@ -158,38 +162,57 @@ module fdl_ring_buffer (
   // Lines delivered before the pending close without their end 1 wave
   wire [1:0] lines_now = in_flight_q + {1'b0, line_start} - {1'b0, end_one_wave};
 
-  wire close_flush = close_pending_q & ~close_empty_q & ~close_waiting;
-  wire flush_start = close_flush & (close_lines_q == 2'd0);
-  wire flush_end   = close_flush & end_one_wave & (close_lines_q == 2'd1);
+  wire close_flush = open_pending_q & ~open_waiting_q;
+  wire flush_start = close_flush & (open_lines_q == 2'd0);
+  wire flush_end   = close_flush & end_one_wave & (open_lines_q == 2'd1);
   wire closing     = end_one_wave & (wave_final | flush_end);
 
   always @(posedge clk) begin
     if (rst) begin
-      close_pending_q <= 1'b0;
-      close_empty_q   <= 1'b0;
-      close_half_q    <= 1'b0;
-      close_ts_q      <= 7'd0;
-      close_lines_q   <= 2'd0;
-    end else if (close_valid) begin
-      close_pending_q <= 1'b1;
-      close_empty_q   <= close_empty;
-      close_half_q    <= 1'b0;
-      close_ts_q      <= close_ts;
-      close_lines_q   <= lines_now;
+      open_pending_q <= 1'b0;
+      open_waiting_q <= 1'b0;
+      open_lines_q   <= 2'd0;
+    end else if (close_valid & ~close_empty) begin
+      open_pending_q <= 1'b1;
+      open_waiting_q <= line_waiting & ~line_start;
+      open_lines_q   <= lines_now;
     end else begin
-      close_lines_q <= close_lines_q + {1'b0, line_start & close_waiting} -
-                       {1'b0, end_one_wave & (close_lines_q != 2'd0)};
-      if (empty_write) begin
-        close_pending_q <= ~close_half_q;
-        close_half_q    <= ~close_half_q;
-      end else if (flush_start | flush_end) begin
-        close_pending_q <= 1'b0;
+      open_lines_q <= open_lines_q + {1'b0, line_start & open_waiting_q} -
+                      {1'b0, end_one_wave & (open_lines_q != 2'd0)};
+      if (line_start) begin
+        open_waiting_q <= 1'b0;
+      end
+      if (flush_start | flush_end) begin
+        open_pending_q <= 1'b0;
       end
     end
   end
 
-  assign close_pending = close_pending_q;
-  assign zero_pending  = close_pending_q & close_empty_q;
+  always @(posedge clk) begin
+    if (rst) begin
+      zero_pending_q <= 1'b0;
+      zero_waiting_q <= 1'b0;
+      zero_half_q    <= 1'b0;
+      zero_ts_q      <= 7'd0;
+    end else if (close_valid & close_empty) begin
+      zero_pending_q <= 1'b1;
+      zero_waiting_q <= line_waiting & ~line_start;
+      zero_half_q    <= 1'b0;
+      zero_ts_q      <= close_ts;
+    end else begin
+      if (line_start) begin
+        zero_waiting_q <= 1'b0;
+      end
+      if (empty_write) begin
+        zero_pending_q <= ~zero_half_q;
+        zero_half_q    <= ~zero_half_q;
+      end
+    end
+  end
+
+  assign open_pending = open_pending_q;
+  assign zero_pending = zero_pending_q;
+  assign zero_hold    = zero_pending_q & ~zero_waiting_q;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -302,7 +325,7 @@ module fdl_ring_buffer (
       assign enable[macro]     = clearing | read_here[macro] | write_here[macro] | empty_write;
       assign address[macro]    = clearing ? clear_address :
                                  read_here[macro] ? ring_read_address :
-                                 empty_write ? {close_half_q, close_ts_q} : {write_half, ts_q};
+                                 empty_write ? {zero_half_q, zero_ts_q} : {write_half, ts_q};
     end
   endgenerate
 

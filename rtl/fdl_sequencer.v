@@ -22,9 +22,7 @@ module fdl_sequencer (
 
   input         line_room,
   input         output_idle,
-  input         close_valid,
-  input         zero_pending,
-  output        close_waiting,
+  input         zero_hold,
   output        ring_reads_due,
   output        clearing,
   output [7:0]  clear_address,
@@ -250,24 +248,6 @@ module fdl_sequencer (
 
   wire timestep_open = (newest_age_q >= STEP_TIMESTEP);
 
-  // A line delivered before the ring buffer's pending close is older than
-  // the closed timestep and is taken as usual. The first line of a later
-  // timestep waits for the zero words of a closed empty timestep, which it
-  // may read.
-  reg close_waiting_q;
-
-  always @(posedge clk) begin
-    if (rst) begin
-      close_waiting_q <= 1'b0;
-    end else if (close_valid) begin
-      close_waiting_q <= next_valid & ~next_take;
-    end else if (next_take) begin
-      close_waiting_q <= 1'b0;
-    end
-  end
-
-  assign close_waiting = close_waiting_q;
-
   // Ring reads still to come from lines already taken
   wire [1:0] reading;
 
@@ -275,11 +255,13 @@ module fdl_sequencer (
   assign reading[1]     = active_q[1] & (step_q[1] < STEP_RING + 7'd13);
   assign ring_reads_due = |reading;
 
+  // The first line of a new timestep waits while the ring buffer still
+  // owes the zero words of an empty timestep before it, which it may read
   assign next_take = next_valid
                    & ~clearing
                    & take_window
                    & line_room
-                   & (~next_first | (timestep_open & ~(zero_pending & ~close_waiting_q)));
+                   & (~next_first | (timestep_open & ~zero_hold));
 
   always @(posedge clk) begin
     if (rst) begin

@@ -93,9 +93,9 @@ module fdl_unit #(
   wire         close_valid;
   wire         close_empty;
   wire [6:0]   close_ts;
-  wire         close_pending;
+  wire         open_pending;
   wire         zero_pending;
-  wire         close_waiting;
+  wire         zero_hold;
   wire         ring_reads_due;
 
   fdl_ingress u_ingress (
@@ -124,7 +124,8 @@ module fdl_unit #(
     .close_valid   (close_valid),
     .close_empty   (close_empty),
     .close_ts      (close_ts),
-    .close_pending (close_pending)
+    .open_pending  (open_pending),
+    .zero_pending  (zero_pending)
   );
 
   wire         next_valid;
@@ -281,9 +282,7 @@ module fdl_unit #(
     .line_frac1          (line_frac1),
     .line_room           (line_room),
     .output_idle         (output_idle),
-    .close_valid         (close_valid),
-    .zero_pending        (zero_pending),
-    .close_waiting       (close_waiting),
+    .zero_hold           (zero_hold),
     .ring_reads_due      (ring_reads_due),
     .clearing            (clearing),
     .clear_address       (clear_address),
@@ -437,10 +436,11 @@ module fdl_unit #(
     .close_valid        (close_valid),
     .close_empty        (close_empty),
     .close_ts           (close_ts),
-    .close_waiting      (close_waiting),
+    .line_waiting       (next_valid),
     .ring_reads_due     (ring_reads_due),
-    .close_pending      (close_pending),
+    .open_pending       (open_pending),
     .zero_pending       (zero_pending),
+    .zero_hold          (zero_hold),
     .wave_valid         (wave_valid),
     .wave_ready         (wave_ready),
     .wave_slot          (wave_slot),
