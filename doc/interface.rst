@@ -115,10 +115,10 @@ memory clear that follows (section 6). Otherwise it is high when the unit can ta
 takes the beats of the next line only when the line being processed is within a few cycles of its last issue cycle, so
 ``smp_ready`` is low for most of each line's 80 issue cycles while lines stream. Beats that are discarded or that carry
 configuration wait in the same order. A timestep whose last active line is not processed (no line processed, or the
-beats of that line discarded) is closed by the sample beat that starts the next timestep. Such a beat is held while the
-close of an earlier timestep of this kind is still carried out (section 9). That close waits for the lines of earlier
-timesteps, so a history stall can stop the sample stream at such a beat, and timestep starts that follow empty
-timesteps are accepted at most one every three cycles.
+beats of that line discarded) is closed by the sample beat that starts the next timestep. Such a beat is held while an
+earlier close of the same kind, with or without a processed line, is still carried out (section 9). That close waits
+for the lines of earlier timesteps, so a history stall can stop the sample stream at such a beat, and timestep starts
+that follow empty timesteps are accepted at most one every three cycles.
 
 4 History Stream
 ================

@@ -297,9 +297,10 @@ written (section 7).
 
 The walker closes the words of a timestep on the end 1 wave of its last active line, which the sequencer flags final.
 When that line is not processed, the beat that starts the next timestep closes the timestep instead. The ingress then
-passes a close with the old timestep number and a bit that tells whether any line was processed, and the ring buffer
-keeps it until it is carried out. A close acts only once every line delivered before it has been taken. The sequencer
-flags a line that waits in the sample buffer when the close arrives, and clears the flag at its take.
+passes a close with the old timestep number and a bit that tells whether any line was processed. The ring buffer keeps
+one close of each kind, and the ingress holds a close beat only behind a pending close of the same kind. A close acts
+only once every line delivered before it has been taken, so each close records whether a line waited in the sample
+buffer when it arrived, and clears that flag at the next take.
 
 - With processed lines, the ring buffer counts the lines delivered before the close that have not sent their end 1
   wave. The walker closes the timestep on the end 1 wave that brings the count to zero, as on a wave flagged final, or
@@ -309,11 +310,12 @@ flags a line that waits in the sample buffer when the close arrives, and clears 
   walker still writes a timestep with the same 7-bit number. The zero words take the macros ahead of the walker, whose
   write then waits a cycle, and the sequencer holds the first line of any later timestep until they are written.
 
-While a close is pending, the ingress holds the next beat that would pass another one. A line's first-line bit comes
-from the ingress (no line processed before it in its timestep), because the 7-bit timestep number repeats after 128
-timesteps. The zero words therefore follow every ring read of the lines before and come before any read of the lines
-after, for any number of empty timesteps in a row and however long the lines before are held by a history stall or by
-their take. The words of a timestep whose last active line was discarded keep the bounds of section 7.
+A line's first-line bit comes from the ingress (no line processed before it in its timestep), because the 7-bit
+timestep number repeats after 128 timesteps. The zero words therefore follow every ring read of the lines before and
+come before any read of the lines after, for any number of empty timesteps in a row and however long the lines before
+are held by a history stall or by their take. The words of a timestep whose last active line was discarded keep the
+bounds of section 7. A single flag shared by the two kinds of close would not do: with a regular timestep between a close
+with lines and a later empty close, the close with lines would count the later timestep's line as one of its own.
 
 7 Throughput and Latency
 ========================
@@ -355,9 +357,8 @@ Every ring word of a timestep is written before the first ring read of the next 
 ring read holds a write back, so its end 1 wave is taken in step 116 and at most six word writes follow, the last in
 step 123. The first line of the next timestep is therefore taken no earlier than step 126 - 22 = 104 of the line before,
 so its first ring read (its own step 22) comes in step 124 or later. Except behind an empty timestep (below), the take
-does not wait for the ring buffer itself, which would move a take after a lone line from step 109 to step 123 and its latency
-to 120 cycles. If the ring reads move
-to an earlier first step, the bound becomes 126 minus that step. In the workload the last line is taken about 566 cycles
+does not wait for the ring buffer itself, which would move a take after a lone line from step 109 to step 123 and its
+latency to 120 cycles. If the ring reads move to an earlier first step, the bound becomes 126 minus that step. In the workload the last line is taken about 566 cycles
 into its timestep, so its writes end near cycle 690, well before the next timestep's beats at 1,000.
 
 A timestep whose last active line was discarded is closed on the end 1 wave of its last processed line, or, if the
@@ -371,11 +372,15 @@ Behind an empty timestep the sequencer holds the first line of the next timestep
 need the last line taken to have made its ring reads (its step 35), and then two cycles from the close, since they go
 ahead of the walker's writes. The close comes with the first beat of the next timestep, so the hold adds at most a
 cycle to a take that the step 104 bound allows, and the turnaround bench measures 107 cycles of latency behind an empty
-timestep at every delay from 96 to 124 cycles. A zero word can delay a walker write by a cycle, and a run of empty timesteps by up to two cycles in every
-three. The first line of a later timestep is taken only after the last of them, and the walker then has at most six
-writes left, before that line's first ring read 19 cycles later. Closes pass the ingress one at a time, so timestep
-starts that follow empty timesteps are accepted at most one every three cycles. None of this applies when every
-timestep processes its last active line.
+timestep at every delay from 96 to 124 cycles.
+
+The zero words can delay a walker write by two cycles, right after the last pair of reads, so a write can then wait
+four cycles in all. W(0) is then taken by step 114 and W(1) by step 122, still before the next line reloads the output
+registers in step 131. A run of empty timesteps can take two cycles in every three. The first line of a later timestep
+is taken only after the last of them, and the walker then has at most six writes left, before that line's first ring
+read 19 cycles later. Empty closes pass the ingress one at a time, so timestep starts that follow empty timesteps are
+accepted at most one every three cycles. A close with lines holds only a later close with lines, so the sample stream
+and configuration beats keep moving behind it. None of this applies when every timestep processes its last active line.
 
 The history queue holds four beats, as the interface specification fixes it (section 4). Two lines can hold reservations
 at once, because the next line is taken in step 82 of the line before, while that line's beats are written in steps 101 to

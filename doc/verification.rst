@@ -216,11 +216,11 @@ exclusion.
 ==========  ============  ==========  =====================================
 Measure     Covered       Percent     Not covered
 ==========  ============  ==========  =====================================
-lines       862 of 863    99.9        ``rtl/fdl_sequencer.v:102``
-branches    360 of 362    99.4        ``rtl/fdl_sequencer.v:102`` (case), ``rtl/fdl_output.v:265`` (else)
+lines       868 of 869    99.9        ``rtl/fdl_sequencer.v:100``
+branches    367 of 368    99.7        ``rtl/fdl_sequencer.v:100`` (case)
 ==========  ============  ==========  =====================================
 
-These counts are those of the RTL with the pending close of Design Plan section 6 (``70c807f``). Line 102 is the item
+These counts are those of the RTL with the pending closes of Design Plan section 6 (``91d3988``). Line 100 is the item
 for pole 0 of the function ``factor_word``, which no input can reach. The sequencer calls the function
 for a factor word only at steps 7 and later, so for poles 1 to 19, and reads word 0 of a line at the take itself.
 
@@ -260,15 +260,16 @@ macro's ``ce_in`` pin. The two survivors are mutants 0 and 18 of section 5, both
 On ``6dce004`` the draw over all modules again catches 28 of 30 (26 by the locked bench alone, 86.7%), with the same two
 survivors, and the control draw 20 of 20.
 
-On ``70c807f`` the draw over all modules catches 28 of 30, with the same two survivors and three mutants proved equal,
+On ``91d3988`` the draw over all modules catches 28 of 30, with the same two survivors and three mutants proved equal,
 and the control draw 20 of 20. The locked bench alone catches 25 of the 30 (83.3%), under the bar of 26 that a
 release run applies to it. Besides mutants 14 and 16, mutant 19 is caught only by the turnaround bench. It keeps
 ``flush_end`` at 0, so a close that meets the end 1 wave of the last line delivered before it acts one cycle later, and
 the walker's last word of that timestep comes two cycles after the next timestep's first line has read it
 (``+test=turnaround``, history beat 148 wrong). Without the mutant that word is written one cycle before the read, as
 the schedule of Design Plan section 7 allows. The locked bench's runs at seeds 1 to 12 of ``+test=sparse``,
-``stream``, ``extremes``, ``backpressure``, ``config`` and ``reset`` were run on a scratch copy of the RTL with this
-change, and none of them fails.
+``stream``, ``extremes``, ``backpressure``, ``config`` and ``reset`` were run on a scratch copy of the RTL of
+``70c807f`` with this change, and none of them fails. On ``91d3988`` the extra benches also reach the else branch of
+``rtl/fdl_output.v:265``, so the locked bench alone covers 99.5% of the branches and all benches 99.7%.
 
 3.4 Further Seeds
 -----------------
