@@ -448,3 +448,76 @@ latest register                             297.0 ps          295.5 ps
 spare flop arrivals                                           267.8 to 291.1 ps
 tree cells that serve only spares                             8
 ==========================================  ================  ==================
+
+4 Timestep Close of Release 1.2.2
+=================================
+
+The close of a timestep whose last active line is not processed (Design Plan, sections 6 and 7) was reviewed three
+times against the interface specification, once on each RTL that came out of the previous round (C findings). Each
+round worked its cases cycle by cycle and simulated them on scratch copies of the turnaround bench, with random runs
+that check the walker's order and every ring read against the words written. The rows give the RTL on which each case
+failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - ``f6f9df6``: mask 0x03 with tag 2 of line 1 discarded, and the next timestep's beats 103 cycles after the line
+       before. The first line of the next timestep is held until the walker begins to close, on the end 1 wave of the
+       line before (about its step 116), so it is taken 115 cycles after that line and its end 1 beat leaves after 115
+       cycles against the limit of 112.
+     - medium
+     - Only the zero words of an empty timestep hold the next timestep's first line. A close with lines acts on the end
+       1 wave of the last line delivered before it, found by a count of those lines taken at the close.
+     - ``+test=turnaround`` (every delay from 96 to 124 cycles) and ``+test=ring +seed=1``: 107 cycles at most; both
+       fail on ``f6f9df6``
+   * - C2
+     - ``f6f9df6`` and ``317c64a``: mask 0x01, beats 0, 0, 1 offered 113 cycles after line 0. The second half of the
+       zero words waits for a cycle without a walker write and lands after the walker's last writes, so the next line
+       leaves after 113 cycles.
+     - low
+     - The zero words take the macros ahead of the walker's writes. No ring read is due then, and the walker's writes
+       keep the bounds of section 7, four cycles behind reads and zero words at most.
+     - ``+test=turnaround`` (empty timestep, every delay from 96 to 124 cycles): 107 cycles; fails on ``317c64a``
+   * - C3
+     - ``70c807f`` (and ``f6f9df6``): lines 0 and 1, tag 2 of line 1 discarded, then two lone tag 0 beats and six
+       configuration writes. The second tag 0 waits in the beat register until the first close is carried out on the
+       end 1 wave of line 0, so no beat moves for 11 cycles after the unit goes idle (limit 8, Interface Specification
+       section 3.3), and with beats waiting the next timestep's first line is taken 118 cycles after the line before
+       (102 in section 11).
+     - low
+     - The ring buffer keeps one close of each kind, each with its own flag for a line that waited in the sample buffer,
+       and the ingress holds a close only behind one of its own kind.
+     - scratch bench of the review: first configuration beat 2 cycles after idle, then every 3 cycles; take 102 cycles
+       after the line before
+
+The cases that held on ``91d3988`` are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Case
+     - Outcome
+   * - Order of ring writes and reads
+     - The four cases of ``+test=order`` and 160 random runs with walker and ring checks (80 of them with history
+       stalls of up to 600 cycles) pass. No wave of a later timestep is taken while the walker holds an earlier one, and
+       no ring read comes before the last write of the word it reads.
+   * - Latency
+     - Scratch sweeps behind a discarded last line, behind an empty timestep, behind a discarded last line followed by
+       one, two or five empty timesteps, and behind a line flagged final, at delays of 60 to 140 cycles, give 107
+       cycles at most in 353 runs.
+   * - Deadlock
+     - A close waits only for takes, ring reads and waves, and none of them waits for the ingress. Configuration beats
+       wait for ``core_idle``, which a held first line does not block.
+   * - Wrap of the timestep number
+     - A line of timestep m+128 is recognised as the first of its timestep by its first-line bit (``+test=order
+       +case=aliased``). The zero words' guard against a walker that still writes a timestep of the same number was
+       never reached in simulation. The walker closes a timestep within about 130 cycles of its last line's take, and
+       the 127 empty timesteps between take at least 381 cycles.
