@@ -506,9 +506,18 @@ The cases that held on ``91d3988`` are listed below.
    * - Case
      - Outcome
    * - Order of ring writes and reads
-     - The four cases of ``+test=order`` and 160 random runs with walker and ring checks (80 of them with history
-       stalls of up to 600 cycles) pass. No wave of a later timestep is taken while the walker holds an earlier one, and
-       no ring read comes before the last write of the word it reads.
+     - The four cases of ``+test=order`` and 1,079 random runs with walker and ring checks, many with history stalls of
+       up to 600 cycles, pass. No wave of a later timestep is taken while the walker holds an earlier one, and no ring
+       read comes before the last write of the word it reads. Among them, an empty close arrived behind a pending close
+       with lines 30 to 77 times a run. Copies of the RTL without ``zero_waiting_q``, ``open_waiting_q`` or the ring
+       read term of the zero write each failed within eight runs.
+   * - Walker margin
+     - When the last line delivered is line 0 or 1, its six word writes end in step 123 and the next timestep's first
+       line reads in step 124, as section 7 of the plan states (53 of 82 measured runs). Zero words cannot take that
+       cycle: they wait while that line still has reads due, and are written before it is taken otherwise.
+   * - Reset with a close pending
+     - A reset 0 to 8 cycles after a close with lines, an empty close or both, then configuration and timesteps again,
+       passes.
    * - Latency
      - Scratch sweeps behind a discarded last line, behind an empty timestep, behind a discarded last line followed by
        one, two or five empty timesteps, and behind a line flagged final, at delays of 60 to 140 cycles, give 107
@@ -519,5 +528,7 @@ The cases that held on ``91d3988`` are listed below.
    * - Wrap of the timestep number
      - A line of timestep m+128 is recognised as the first of its timestep by its first-line bit (``+test=order
        +case=aliased``). The zero words' guard against a walker that still writes a timestep of the same number was
-       never reached in simulation. The walker closes a timestep within about 130 cycles of its last line's take, and
-       the 127 empty timesteps between take at least 381 cycles.
+       never reached in simulation, and a copy of the RTL without it passed the same runs. The walker closes a timestep
+       within about 130 cycles of its last line's take, and the 127 empty timesteps between take at least 381 cycles.
+       The sequencer's hold behind zero words was not reached either, since the step 104 bound already holds the line
+       that follows them, and it is kept so that the order does not rest on that bound.
