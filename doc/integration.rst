@@ -6,27 +6,28 @@ Yellowtail-FDL Integration Notes
 =======
 
 ``fdl_unit`` is a flat ASAP7 hard block, clocked at 1.0 GHz, of which the simulator chip carries 16 beside its
-network-solver tiles. It holds 61,629 placed standard cells, 720 of them spare cells (section 11), and eight SRAM
+network-solver tiles. It holds 61,708 placed standard cells, 735 of them spare cells (section 11), and eight SRAM
 macros in a band along its north edge. Its signal pins sit on the south, west and east edges, and its supply pins are M9
-straps. These notes describe the layout of commit ``f708134``, built by runs 39 and 40, and the hand-off views of section
-9 are that layout's. Run 39, a clean ``make signoff NUM_CORES=8`` of ``b3325b6``, built the base database. Run 40,
-``make signoff`` at ``f708134`` in the same build folder, redid the GDS merge, the ECO round, the views, sign-off and the
-own checks on run 39's base database, because the inputs of the base stages are the same at both commits. Every figure
-below is read from run 40's eco database, views, sign-off run and own checks. Run 40's sign-off failed only on the
-checks that compare it with release 1.2's recorded figures and views. With its own views and figures committed,
-``signoff run --record`` and ``signoff run --release`` on its build ended ``SIGNOFF PASS`` (section 13).
+straps. These notes describe the layout of commit ``91d3988``, built by run 41, a clean ``make signoff NUM_CORES=8`` of
+that commit, and the hand-off views of section 9 are that layout's. Every figure below is read from run 41's eco
+database, views, sign-off run and own checks. Run 41's sign-off failed only on the check that compares its views with
+the committed ones, which were still release 1.2.1's. With its own views committed, ``signoff run --record`` on its build
+ended ``SIGNOFF PASS`` (section 13).
 
-The layout keeps release 1.2's pins, port budgets, outline, floorplan and supplies. For the chip, it differs from
-release 1.2 (commit ``ddb35b6``) as follows:
+The layout keeps release 1.2.1's pins, port budgets, outline, floorplan and supplies, and its LEF abstract is the same as
+release 1.2.1's. For the chip, it differs from release 1.2.1 (commit ``128ba4f``) as follows:
 
-- A timestep in which no line is processed now writes zero ring words when the next timestep starts. A beat that closes
-  a second empty timestep in a row can therefore be held for a few cycles, so timestep starts after empty timesteps are
-  accepted at most one every three cycles (Interface Specification, section 3.4). The function at the ports is
-  otherwise the same.
-- The layout carries 48 clusters of spare cells (section 11).
-- The chains hold 9,011 scan flops, with other lengths and inversions (section 7).
-- ``scan_en`` is timed in ``shift`` against its 3,000 ps budget, setup and hold at SS and FF (section 6).
+- A timestep whose last active line is not processed is now closed through the ring buffer when the next timestep
+  starts (Interface Specification, sections 3.4 and 9). The zero words of an empty timestep are written after every
+  earlier line has made its ring reads. A start beat that would close a second such timestep of the same kind is held
+  until the first close is carried out, so a history stall can stop the sample stream at such a beat. The function at
+  the ports is otherwise the same.
+- The chains hold 9,006 scan flops, with other lengths and inversions (section 7).
+- The layout carries 49 clusters of spare cells, one more than release 1.2.1 (section 11).
+- The layout holds 1,309 hold buffers, 44 of them in front of scan data inputs, where release 1.2.1 held 1,235 and 52
+  (section 7).
 - The clock insertion delay and the views' clock tree paths moved, so the chip tree must be balanced again (section 4).
+  The timing arcs of both Liberty views changed with the layout.
 
 The outline is given below.
 
@@ -85,38 +86,37 @@ BUFx12 buffers with M5 wires and balanced against measured arrivals at SS. Each 
 buffer chain of its own that ends at the macro's clock gate (an ICGx1 on the macro's port enable, with ``scan_en`` as its
 test enable), and a BUFx12 beside the gate drives the macro's clock pin. The four register files have two clock pins each,
 with one gate for reads and one for writes, so there are twelve macro gates. A register or clock gate that stands more
-than 40 um from the buffer of a net between tree levels gets a BUFx12 of its own. The 48 spare flops are joined to the
-leaf net of the register nearest to each (section 11), so the tree drives 9,059 registers, and the own check's register
+than 40 um from the buffer of a net between tree levels gets a BUFx12 of its own. The 49 spare flops are joined to the
+leaf net of the register nearest to each (section 11), so the tree drives 9,055 registers, and the own check's register
 arrivals below include them. The figures are given below.
 
 =======================================  ============================  ==========================================
 Figure                                   Value                         Source
 =======================================  ============================  ==========================================
-mean clock arrival at the registers, SS  263.6 ps                      sign-off, run 40
-mean clock arrival at the registers, TT  200.6 ps                      sign-off, run 40
-mean clock arrival at the registers, FF  165.4 ps                      sign-off, run 40
-clock skew, SS, TT and FF                22.9, 28.4 and 32.7 ps        sign-off arrivals, run 40
-port register offset, ``func``           8.6 ps at SS, 11.5 ps at FF   sign-off, run 40
-port register offset, ``shift``          11.6 ps at SS, 20.5 ps at FF  sign-off, run 40
-worst clock pin slew, TT                 22.7 ps                       sign-off, run 40
-register arrivals, SS, late derate       270.9 to 296.0 ps             ``make check-clock-tree``, run 40
-macro clock pins, SS, late derate        273.1 to 284.4 ps             ``make check-clock-tree``, run 40
-clock tree path in the SS view           221.6 to 277.9 ps             ``fdl_unit_ss.lib``, run 40
-clock tree path in the FF view           140.1 to 192.0 ps             ``fdl_unit_ff.lib``, run 40
+mean clock arrival at the registers, SS  262.8 ps                      sign-off, run 41
+mean clock arrival at the registers, TT  200.4 ps                      sign-off, run 41
+mean clock arrival at the registers, FF  166.0 ps                      sign-off, run 41
+clock skew, SS, TT and FF                25.5, 24.4 and 26.7 ps        sign-off arrivals, run 41
+port register offset, ``func``           11.1 ps at SS, 12.1 ps at FF  sign-off, run 41
+port register offset, ``shift``          16.7 ps at SS, 15.3 ps at FF  sign-off, run 41
+worst clock pin slew, TT                 40.0 ps                       sign-off, run 41
+register arrivals, SS, late derate       272.4 to 297.8 ps             ``make check-clock-tree``, run 41
+macro clock pins, SS, late derate        275.6 to 290.5 ps             ``make check-clock-tree``, run 41
+clock tree path in the SS view           223.8 to 280.4 ps             ``fdl_unit_ss.lib``, run 41
+clock tree path in the FF view           141.7 to 185.9 ps             ``fdl_unit_ff.lib``, run 41
 =======================================  ============================  ==========================================
 
 A port register offset is the largest distance of a port register's clock arrival from the mean arrival. ``func``
-has 780 port registers, and in ``shift`` every register is one.
+has 781 port registers, and in ``shift`` every register is one.
 
 Every port budget counts from the mean clock arrival at the unit's registers. The chip must therefore balance each unit's
 ``clk`` pin as a sink whose own insertion delay is the mean arrival above (the Liberty views carry it as the clock tree
 path of ``clk``), so that the unit's port registers are clocked together with the solver's registers and with the
-neighbouring units. Note that the insertion falls by about 98 ps from SS to FF, which the chip tree must follow at both
-corners. The mean arrival at SS is 3.4 ps later than in release 1.2
-(260.2 ps), and the clock tree paths of release 1.2's views were 219.9 to 277.2 ps at SS and 142.3 to 182.4 ps at FF, so
-a chip tree balanced to release 1.2's views must be balanced again. The routed tree of run 40 meets the plan's targets
-at SS on the project's own check, with its latest register at 296.0 ps against 300 ps of insertion and 25.1 ps of skew
-against 30 ps.
+neighbouring units. Note that the insertion falls by about 97 ps from SS to FF, which the chip tree must follow at both
+corners. The mean arrival at SS is 0.8 ps earlier than in release 1.2.1 (263.6 ps), and the clock tree paths of release
+1.2.1's views were 221.6 to 277.9 ps at SS and 140.1 to 192.0 ps at FF, so a chip tree balanced to release 1.2.1's views
+must be balanced again. The routed tree of run 41 meets the plan's targets at SS on the project's own check, with its
+latest register at 297.8 ps against 300 ps of insertion and 25.3 ps of skew against 30 ps.
 
 A macro's clock edge reaches it only in a cycle in which its port enable is set, or while ``scan_en`` is 1. Its read data
 therefore hold the last word read through idle cycles, where the kit's SRAM models would set them unknown on an edge with
@@ -160,27 +160,27 @@ SS and FF, so the chip must deliver it within 3,000 ps as it does ``scan_in``.
 7 Scan
 ======
 
-The unit has eight scan chains from ``scan_in[k]`` to ``scan_out[k]``, with 9,011 scan flops in all. They are stitched
+The unit has eight scan chains from ``scan_in[k]`` to ``scan_out[k]``, with 9,006 scan flops in all. They are stitched
 by location after global placement and stitched again once the clock tree is built, so that neighbours in a chain share a
-leaf buffer or a clock gate where the chain lengths allow (``flow/scan_restitch.tcl``). That leaves 52 of the layout's
-1,235 hold buffers in front of scan data inputs (``make check-scan-hold``). The scan flops pass their data on from QN, so
-a chain inverts when it holds an odd number of flops. The chains of run 40 are listed below, as traced on its routed eco
+leaf buffer or a clock gate where the chain lengths allow (``flow/scan_restitch.tcl``). That leaves 44 of the layout's
+1,309 hold buffers in front of scan data inputs (``make check-scan-hold``). The scan flops pass their data on from QN, so
+a chain inverts when it holds an odd number of flops. The chains of run 41 are listed below, as traced on its routed eco
 database and shifted in simulation (``make check-scan-shift``).
 
 =====  =======  ===============
 Chain  Flops    Data at output
 =====  =======  ===============
-0      1,126    not inverted
+0      1,125    inverted
 1      1,126    not inverted
-2      1,127    inverted
+2      1,126    not inverted
 3      1,126    not inverted
-4      1,126    not inverted
-5      1,127    inverted
+4      1,125    inverted
+5      1,126    not inverted
 6      1,126    not inverted
-7      1,127    inverted
+7      1,126    not inverted
 =====  =======  ===============
 
-The 48 spare flops are on no chain. ``scan_en`` must be 0 in functional operation and 1 during shift, at 100 MHz. It
+The 49 spare flops are on no chain. ``scan_en`` must be 0 in functional operation and 1 during shift, at 100 MHz. It
 reaches the scan enable of every chained flop and the test enable of every clock gate but the spare ones, the macros'
 gates among them, so shift reaches every register and clocks every macro. The chain order follows the placement and the
 tree, so the lengths and inversions above hold for this layout only and must be taken again from each new layout. A
@@ -192,7 +192,7 @@ inverts when its parts hold an odd number of flops in all.
 ==========
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are the M9 straps, 2 um wide, which run from
-y = 1.071 to 159.579 um. The grid of run 40 is given below. The bump centres are those of ``flow/bump_plan.tcl``.
+y = 1.071 to 159.579 um. The grid of run 41 is given below. The bump centres are those of ``flow/bump_plan.tcl``.
 
 =====  ==================================================  ===========================================
 Layer  Straps                                              Position
@@ -215,13 +215,13 @@ Each bump is a 16 um pad on M9 centred on the crossing of its rail's strap pairs
 bumps. The analysis feeds the grid at points every 2 um along each M9 strap of the rail under each pad
 (``signoff/fdl_unit.bumps.toml``, written by ``make bumps``, 270 points for ``VDD`` and 310 for ``VSS``), with the
 macro powers of the specification (6 mW per ring macro, 4 mW for the coefficient macro, 2 mW per state macro). The drop
-of run 40 is 0.86% on ``VDD`` and 0.63% on ``VSS``, at a workload power of 57.51 mW at TT. Both are worst in the channel
-between the state macro columns, beside ``state_ram_1``: on ``VDD`` at a BUFx12 of ``state_ram_0``'s clock chain
-(165.1, 96.4 um), and on ``VSS`` at the BUFx12 after ``state_ram_1``'s write gate (164.9, 122.6 um).
+of run 41 is 0.79% on ``VDD`` and 0.65% on ``VSS``, at a workload power of 57.51 mW at TT. On ``VDD`` it is worst at
+``state_ram_1`` (157.7, 107.3 um), and on ``VSS`` at a BUFx12 leaf buffer of the clock tree beside the east edge
+(236.4, 23.8 um).
 
 The block takes its whole drop within the IR limit of 3% of the supply per rail, from those feed points to the cells. The
 chip must therefore place its bumps on the block's own M9 straps at these positions, with no chip grid between a bump and
-the block, or else leave the block the 0.86% it needs and give the rest, 2.14%, to its own grid.
+the block, or else leave the block the 0.79% it needs and give the rest, 2.21%, to its own grid.
 
 Note that the die width (240.084 um) is not a multiple of the 50 um bump pitch, so the straps of abutted units do not
 continue one bump grid. The bump map of the chip must follow the straps of each unit.
@@ -257,10 +257,10 @@ TT      0.70 V, 25 C                the only view of the SRAM macros, used at SS
                                     derate of 10%
 ======  ==========================  ==============================================================
 
-The views come from the eco database of run 40 and were built by its ``make views``, the Liberty views one corner a
+The views come from the eco database of run 41 and were built by its ``make views``, the Liberty views one corner a
 session and from an SDC without a driving cell. The read-back checks of the LEF and both Liberty views passed, and the
-views' SPEF equals the sign-off run's parasitics at SS and FF. No second build of this layout was run, so the views have
-not been rebuilt from a clean clone.
+views' SPEF equals the sign-off run's parasitics at SS and FF. Run 41 built them from a clean clone, but no second build
+of this layout was run, so no rebuild has been compared with them.
 
 10 Slice Placement and Check
 ============================
@@ -299,40 +299,40 @@ broadcast stage 1       ``stage1_data_q``, ``stage1_valid_q``                   
 broadcast stage 2       ``stage2_data_q``, ``stage2_valid_q``                       2 from x = 236.304 westward  257
 ======================  ==========================================================  ===========================  ======
 
-The check passed on the routed eco database of run 40 with 3,398 sliced flops, 457 in each lane, 142 in the
+The check passed on the routed eco database of run 41 with 3,398 sliced flops, 457 in each lane, 142 in the
 interpolator and 257 in each broadcast stage.
 
 11 Spare Cells
 ==============
 
-The layout carries 720 spare cells in 48 clusters of 15, so that a late fix can be made in the metal layers alone
+The layout carries 735 spare cells in 49 clusters of 15, so that a late fix can be made in the metal layers alone
 (Design Plan, section 13). Every cluster holds the cells below, all of the kit's LVT flavour.
 
 ========================  ============  ===========  ======
 Cell                      Function      Per cluster  In all
 ========================  ============  ===========  ======
-``INVx2_ASAP7_75t_L``     inverter      2            96
-``BUFx2_ASAP7_75t_L``     buffer        1            48
-``NAND2x1_ASAP7_75t_L``   NAND2         1            48
-``NOR2x1_ASAP7_75t_L``    NOR2          1            48
-``AND2x2_ASAP7_75t_L``    AND2          1            48
-``AOI21x1_ASAP7_75t_L``   AOI21         1            48
-``OAI21x1_ASAP7_75t_L``   OAI21         1            48
-``AO21x1_ASAP7_75t_L``    AO21          1            48
-``XOR2x1_ASAP7_75t_L``    XOR2          1            48
-``AO22x1_ASAP7_75t_L``    AO22          1            48
-``SDFHx1_ASAP7_75t_L``    scan flop     1            48
-``ICGx1_ASAP7_75t_L``     clock gate    1            48
-``TIELOx1_ASAP7_75t_L``   tie low       2            96
-all                                     15           720
+``INVx2_ASAP7_75t_L``     inverter      2            98
+``BUFx2_ASAP7_75t_L``     buffer        1            49
+``NAND2x1_ASAP7_75t_L``   NAND2         1            49
+``NOR2x1_ASAP7_75t_L``    NOR2          1            49
+``AND2x2_ASAP7_75t_L``    AND2          1            49
+``AOI21x1_ASAP7_75t_L``   AOI21         1            49
+``OAI21x1_ASAP7_75t_L``   OAI21         1            49
+``AO21x1_ASAP7_75t_L``    AO21          1            49
+``XOR2x1_ASAP7_75t_L``    XOR2          1            49
+``AO22x1_ASAP7_75t_L``    AO22          1            49
+``SDFHx1_ASAP7_75t_L``    scan flop     1            49
+``ICGx1_ASAP7_75t_L``     clock gate    1            49
+``TIELOx1_ASAP7_75t_L``   tie low       2            98
+all                                     15           735
 ========================  ============  ===========  ======
 
 The clusters stand on a regular grid of 25 um in x and 21 um in y over the standard-cell area, each moved to the nearest
 spot with room, with extra points in the channels between macro columns. Points without room or without a register
 within 20 um are dropped. In this layout 39 clusters stand in four rows below the macro band, four in the channel
-between ``ring_ram_2`` and ``coef_ram``, two in the channel between the state macro columns and three east of the state
+between ``ring_ram_2`` and ``coef_ram``, two in the channel between the state macro columns and four east of the state
 store. ``make spare-places`` lists the centre of each cluster from a routed database. ``make check-spares`` passed on
-run 40's eco database, with every register within 19.3 um of a spare of each function (limit 20 um) and 60,909 placed
+run 41's eco database, with every register within 19.2 um of a spare of each function (limit 20 um) and 60,973 placed
 cells without the spares.
 
 Every spare input is tied to one of its cluster's two TIELO cells, and every output is left open. The gates and the tie
@@ -345,44 +345,44 @@ they hold their output low and are not on the tree. No spare is on a scan chain,
 
 The SRAM macros have a typical view only, so every figure that rests on their timing is an estimate. These are the setup
 and hold slack of the paths that start or end at a macro pin, at SS and FF, and the arrivals at the macro clock pins
-(273.1 to 284.4 ps at SS with the late derate in run 40, ``make check-clock-tree``), which enter the block's skew. The
+(275.6 to 290.5 ps at SS with the late derate in run 41, ``make check-clock-tree``), which enter the block's skew. The
 IR drop rests on the macro powers of the specification, which are estimates too. The workload power of the macros
-(4.51 mW modelled in run 40) rests on the kit's abstract views, which charge each clock edge the same whatever the
+(4.51 mW modelled in run 41) rests on the kit's abstract views, which charge each clock edge the same whatever the
 enables and have no standby state, so the saving from the macro clock gates is an estimate. The port arcs of the views
 do not rest on the macros, because no input port reaches a macro data pin and no macro output reaches an output port
-through logic alone in the routed netlist of run 40.
+through logic alone in the routed netlist of run 41.
 
 13 What Was Not Checked
 =======================
 
-Run 40 ended ``SIGNOFF FAIL fdl_unit (not signed off): 28 passed; failed: record; open: rebuilt; not applicable: frozen, antenna, levels, faults``.
+Run 41 ended ``SIGNOFF FAIL fdl_unit (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults``.
 Its sign-off judged the eco database: setup and hold of both modes at SS, TT and FF, clocks
 (with every clock pin's slew within its bar), routing, DRC, LVS, the power grid, static IR drop and the workload power,
-all of which passed. The record check compared the run with the figures recorded for release 1.2 and failed on two of
-them, 1 timing exception against 2 and 48,820 timed endpoints against 39,476, which the ``shift`` mode's free
-``scan_en`` changes. The rebuilt check compared the views with those committed at ``f708134``, which were release
-1.2's, and stayed open. With run 40's LEF and Liberty views committed in ``views/`` and no pending row, ``signoff run
---record`` on the same build ended ``SIGNOFF PASS fdl_unit: 29 passed; not applicable: frozen, antenna, levels, faults, record``
-with the same figures, which it wrote as the new record. ``signoff run --release`` on the same build then ended
-``SIGNOFF PASS fdl_unit: 30 passed; not applicable: frozen, antenna, levels, faults``. No clean repeat of this layout
-was run.
+all of which passed. The record check compared the run with the figures recorded for release 1.2.1 and passed on all
+of them. The rebuilt check compared the views with those committed at ``91d3988``, which were release 1.2.1's. The LEF
+was equal, and both Liberty views failed, with 2,765 entries that differ at SS and 2,798 at FF. With run 41's LEF and
+Liberty views committed in ``views/`` and no pending row, ``signoff run --record`` on the same build ended
+``SIGNOFF PASS fdl_unit: 29 passed; not applicable: frozen, antenna, levels, faults, record`` with the same figures,
+which it wrote as the new record. ``signoff run --release`` on the same build, with those rows committed, then ended
+``SIGNOFF PASS fdl_unit: 30 passed; not applicable: frozen, antenna, levels, faults``. No clean repeat of run 41 was run.
 
-The worst slack of each mode and corner in run 40's sign-off is given below in ps. The worst ``shift`` setup path at
-every corner runs from ``scan_en`` to the test enable of a lane's clock gate.
+The worst slack of each mode and corner in run 41's sign-off is given below in ps. The worst ``shift`` setup path at
+every corner runs from ``scan_en`` to the test enable of a clock gate, at SS an operand gate of the state store and at
+TT and FF a lane's gate.
 
 ======  ======  =======  =====
 Mode    Corner  Setup    Hold
 ======  ======  =======  =====
-func    SS      8.63     7.14
-func    TT      87.05    5.12
-func    FF      106.13   2.41
-shift   SS      6,099.1  7.14
-shift   TT      6,359.7  5.12
-shift   FF      6,492.5  2.41
+func    SS      9.21     15.34
+func    TT      84.70    12.25
+func    FF      104.78   5.15
+shift   SS      6,006.5  15.34
+shift   TT      6,313.8  12.25
+shift   FF      6,464.9  5.15
 ======  ======  =======  =====
 
-The project's own checks passed on the same database: scan shift through all eight chains, slices, SLVT share (5.32%),
-clock tree, the port groups at SS (every group 30 ps or more, the least 47.5 ps from the ``hist`` inputs) and at FF,
+The project's own checks passed on the same database: scan shift through all eight chains, slices, SLVT share (5.11%),
+clock tree, the port groups at SS (every group 30 ps or more, the least 47.2 ps from the ``hist`` inputs) and at FF,
 the hold buffers in front of scan data inputs, the spare cells, the floorplan check (with all 793 pins held to the pin
 order file), the read-back of the LEF and both Liberty views, the views' SPEF against sign-off's, and the four-state
 reset check.

@@ -261,8 +261,10 @@ On ``6dce004`` the draw over all modules again catches 28 of 30 (26 by the locke
 survivors, and the control draw 20 of 20.
 
 On ``91d3988`` the draw over all modules catches 28 of 30, with the same two survivors and three mutants proved equal,
-and the control draw 20 of 20. The locked bench alone catches 25 of the 30 (83.3%), under the bar of 26 that a
-release run applies to it. Besides mutants 14 and 16, mutant 19 is caught only by the turnaround bench. It keeps
+and the control draw 20 of 20. The locked bench alone catches 25 of the 30 (83.3%) in that draw. A release run sets
+mutant 16 aside by the rule for RAM pins and draws mutant 33 in its place, which the locked bench catches, so there the
+locked bench catches 26 of 30 (86.7%, bar 26), with mutants 0, 14, 18 and 19 left (``signoff run --release`` on run
+41's build). Mutant 19 is caught only by the turnaround bench. It keeps
 ``flush_end`` at 0, so a close that meets the end 1 wave of the last line delivered before it acts one cycle later, and
 the walker's last word of that timestep comes two cycles after the next timestep's first line has read it
 (``+test=turnaround``, history beat 148 wrong). Without the mutant that word is written one cycle before the read, as

@@ -123,6 +123,10 @@ Run    Commit    Stage reached                               WNS      TNS      H
                  pass (``hist_*`` 47.51 ps); ``--record``
                  and ``--release`` on its build: SIGNOFF
                  PASS
+41     91d3988   clean ``make signoff``, ring close of       +9.2     0        +5.1    0         0       61,708  n/a
+                 timesteps without their last line: SIGNOFF
+                 FAIL on rebuilt only, own checks pass;
+                 ``--record`` with its views: SIGNOFF PASS
 =====  ========  ==========================================  =======  =======  ======  ========  ======  ======  =========
 
 Records:
@@ -179,5 +183,7 @@ Records:
 - ``38_eco_stage_trial.rst``: the metal-only ECO stage end to end on release 1.2's block, and its sign-off.
 - ``39_defect_layout.rst``: the layout of the empty-timestep fix with ``scan_en`` timed in shift (run 39), and the
   ECO round's port margin that closed the ``hist_*`` group (run 40).
+- ``41_ring_close_layout.rst``: the layout of release 1.2.2, whose timesteps closed without their last active line
+  write their ring words in order (run 41), and its mutant figure at the release bar.
 
 The releases, their figures against the specification and their build times are given in ``releases.rst``.

@@ -5,9 +5,9 @@ Yellowtail-FDL Releases
 1 Releases
 ==========
 
-Four releases of ``fdl_unit`` are signed off, and release 1.2.1 is the current one. A release is a commit that holds
+Five releases of ``fdl_unit`` are signed off, and release 1.2.2 is the current one. A release is a commit that holds
 the RTL, constraints and flow together with the hand-off views and the sign-off figures of the run that built it. Releases 1.0 to
-1.2 were built a second time from a clean clone, and that repeat gave the same figures. Release 1.2.1 has no repeat.
+1.2 were built a second time from a clean clone, and that repeat gave the same figures. Releases 1.2.1 and 1.2.2 have no repeat.
 The commits and runs of each
 release are given below. The RTL and flow columns name the commits whose RTL and flow the release holds, and the repeat
 column names the repeat run with the commit that it was built from.
@@ -15,6 +15,7 @@ column names the repeat run with the commit that it was built from.
 =======  ========  ========  ========  ===========  ==================  ==========
 Release  Commit    RTL       Flow      Figures      Repeat              Rebuild at
 =======  ========  ========  ========  ===========  ==================  ==========
+1.2.2    beae248   91d3988   91d3988   run 41       none                beae248
 1.2.1    128ba4f   6dce004   f708134   runs 39, 40  none                128ba4f
 1.2      ddb35b6   030d560   5997dd6   run 33       run 34, 76b8375     ddb35b6
 1.1      3d091e6   ad7d368   ad7d368   run 25       run 26, 057133d     3d091e6
@@ -130,7 +131,41 @@ Release      All     On scan data inputs  Run             Note
 1.2          1,451   48                   runs 30 and 33
 ===========  ======  ===================  ==============  ==================================
 
-3 Release 1.2.1
+3 Release 1.2.2
+===============
+
+Release 1.2.2 is release 1.2.1 with the close of a timestep whose last active line is not processed (``91d3988``,
+Design Plan sections 6 and 7). The zero words of an empty timestep now follow every ring read of the lines before it,
+the words of a timestep whose last active line was discarded are closed on the end 1 wave of its last processed line,
+and a line is told from the next timestep by a first-line bit rather than by the 7-bit timestep number. Run 41 built
+it from a clean clone of ``91d3988`` (``41_ring_close_layout.rst``). ``signoff run --record`` on its build ended
+``SIGNOFF PASS``, 29 passed, and ``signoff run --release`` ended ``SIGNOFF PASS``, 30 passed. Its figures against release 1.2.1's are
+given below.
+
+=====================================  ====================  =======================  =======================
+Target                                 Limit or goal         Release 1.2.1            Release 1.2.2
+=====================================  ====================  =======================  =======================
+lines per timestep, latency            8, at most 112        8, 109 cycles            8, 109 cycles
+mutants caught, all and in control     26 of 30, 14 of 20    86.7%, 100%              86.7%, 100%
+line and branch coverage               90%                   99.9%, 99.4%             99.9%, 99.5%
+placed cells, without spares           at most 63,000,       61,629, 60,909           61,708, 60,973
+                                       62,000
+power, workload at TT                  at most 60.0 mW       57.51 mW                 57.51 mW
+worst port group, setup at SS          at least 30 ps        47.51 ps (``hist_*``)    47.20 ps (``hist_*``)
+setup slack, ``func`` and ``shift``    0 ps                  +8.63 ps, +6.10 ns       +9.21 ps, +6.01 ns
+hold slack at FF                       0 ps                  +2.41 ps                 +5.15 ps
+timing exceptions, timed endpoints     no path exception     1, 48,820                1, 48,831
+static IR drop                         at most 3%            0.86%                    0.79%
+clock skew, latest register at SS      30 ps, 300 ps         25.1, 296.0 ps           25.3, 297.8 ps
+spares, reach                          20 um                 48 clusters, 19.3 um     49 clusters, 19.2 um
+scan hold buffers                      at most 600           52                       44
+=====================================  ====================  =======================  =======================
+
+Mutant and coverage figures are those of the locked bench alone in the release run, which binds at a release. With the
+extra benches the mutant check catches 28 of 30, and coverage is 99.9% of lines and 99.7% of branches. Mutant 19 of
+the new close logic is caught only by the turnaround bench (Yellowtail-FDL Verification, section 3.3).
+
+4 Release 1.2.1
 ===============
 
 Release 1.2.1 is release 1.2 with the zero ring words of a timestep without a processed line (``6dce004``), the
@@ -162,10 +197,10 @@ scan hold buffers                      at most 600           48                 
 The worst ``shift`` setup path now runs from ``scan_en`` to the test enable of a lane's clock gate. The one exception is
 the case analysis of ``scan_en`` in ``func``. Release 1.2's cell goal was 62,000 and its power goal 85.0 mW.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-4.1 Changes
+5.1 Changes
 -----------
 
 Release 1.2 recovers power in the same outline and with the same function as release 1.1 (Yellowtail-FDL Design Plan,
@@ -183,7 +218,7 @@ section 9.8 and their result in section 9.9. Their design review is section 2 of
 Yellowtail-FDL Verification describes the new extra benches (the gates, and the workload at seeds 2 and 3) and
 ``make seeds``, with which 100 of 100 runs passed at seeds 2 to 11 in run 27.
 
-4.2 Build and Sign-Off
+5.2 Build and Sign-Off
 ----------------------
 
 Release 1.2 is commit ``ddb35b6``. It holds the RTL and constraints of ``030d560``, the flow of ``5997dd6``, and the
@@ -202,7 +237,7 @@ in ``runs/signoff.csv``, ``signoff run --release`` at ``ddb35b6`` on run 34's bu
 
 To rebuild release 1.2, check out ``ddb35b6`` and run ``make signoff``.
 
-4.3 Global Route on One Thread
+5.3 Global Route on One Thread
 ------------------------------
 
 The flow of release 1.2's first commit, ``a4441f4``, did not repeat. That commit holds run 30's views and was signed off
@@ -219,16 +254,16 @@ scratch build at ``NUM_CORES=8`` gave run 34's databases from the floorplan to d
 ``3759c31bcac7``) and was stopped there. ``make ci`` from a clean clone with the change passed in 11 min. No full build
 of ``276d072`` was run, so release 1.2 stays ``ddb35b6``.
 
-4.4 Testbench
+5.4 Testbench
 -------------
 
 The locked testbench passes unchanged on release 1.2's RTL and netlists. Run 30 gave 8 lines per timestep, 109 cycles
 of latency, and line and branch coverage of 99.9% and 99.4%. Run 33 gave the same figures.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 Build and Sign-Off
+6.1 Build and Sign-Off
 ----------------------
 
 Release 1.1 is commit ``3d091e6``. It holds the RTL, constraints and flow of ``ad7d368`` with the views and figures of
@@ -252,7 +287,7 @@ and every own check passed (record of run 26).
 
 To rebuild release 1.1, check out ``3d091e6`` and run ``make signoff``.
 
-5.2 Changes Against Release 1.0
+6.2 Changes Against Release 1.0
 -------------------------------
 
 Release 1.1 differs from release 1.0 in the following:
@@ -271,7 +306,7 @@ Release 1.1 differs from release 1.0 in the following:
 - The plan is revised in sections 4 to 7, 10 and 12 of the Design Plan, with its design review (findings V1 to V5).
   Section 10 also gives the answer for the other units above their planned size, for which no change was made.
 
-5.3 Testbench and CI
+6.3 Testbench and CI
 --------------------
 
 The locked testbench passes unchanged on release 1.1's RTL and netlists. In its ten runs of run 25 it gave 8 lines per
@@ -281,7 +316,7 @@ with line and branch coverage of 99.9% and 99.4%.
 ``make ci`` passed from a clean clone of ``ad7d368`` in 8 min 49 s beside run 25, and from a clean clone of ``2191f2d``
 in 10 min 0 s beside three DRC runs.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 is commit ``34b308a``, with the flow and RTL of ``80ba0d4`` and the figures of run 19. On run 19's database,
@@ -296,7 +331,7 @@ those of ``34b308a``. Every figure equals run 19's (record of run 21).
 
 To rebuild release 1.0, check out ``11dbda5`` and run ``make signoff``.
 
-7 Build Times
+8 Build Times
 =============
 
 Build times depend on what else runs on the machine. From ``5997dd6`` the global-route stage runs on one thread and
@@ -307,6 +342,7 @@ or its detailed routing reached.
 ===  =======  ==================  ==================  ========  ===================================================
 Run  Release  Whole run           Detailed routing    Memory    Beside it
 ===  =======  ==================  ==================  ========  ===================================================
+41   1.2.2    3 h 02 min          1 h 33 min          34.5 GB   CI runs, RTL sign-off checks and scratch bench runs
 39   1.2.1    2 h 38 min          1 h 15 min          29.5 GB   a CI run and a scratch build to global route
 40   1.2.1    34 min, from the    n/a                 n/a       nothing
               ECO round

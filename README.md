@@ -8,19 +8,20 @@ register files the states, and one SRAM the coefficients. A 256-bit node-voltage
 fixed latency of two cycles. The block is a flat ASAP7 design at 1.0 GHz, built with OpenROAD-flow-scripts and the project's
 own floorplan, power-grid, scan, slice-placement and clock scripts.
 
-![Layout of fdl_unit, release 1.2.1 (run 40), drawn from its routed eco database by flow/picture.tcl without fill cells: SRAM macros grey in the north band, the six lane slices, the interpolator's slice and the two broadcast columns red, logic blue, flops orange and the 48 spare clusters green, M8 and M9 bump straps in outline](runs/floorplan.png)
+![Layout of fdl_unit, release 1.2.2 (run 41), drawn from its routed eco database by flow/picture.tcl without fill cells: SRAM macros grey in the north band, the six lane slices, the interpolator's slice and the two broadcast columns red, logic blue, flops orange and the 49 spare clusters green, M8 and M9 bump straps in outline](runs/floorplan.png)
 
 ## Status
 
-Release 1.2.1 of `fdl_unit` is the current release. It is release 1.2 with two changes: a timestep without a processed
-line now writes its six ring words as zero when the next timestep starts (Interface Specification, section 9), and the
-`shift` mode leaves `scan_en` free, so that sign-off times its tree at the 3.0 ns budget. Its layout also carries the
-48 spare clusters of Design Plan section 13. Its RTL is that of `6dce004`, its flow that of `f708134`, and its views and
-figures come from runs 39 and 40 (`runs/39_defect_layout.rst`). The table gives each release with the runs that built
-it, the sign-off verdict and the main figures.
+Release 1.2.2 of `fdl_unit` is the current release. It is release 1.2.1 with one change of function: a timestep whose
+last active line is not processed is closed through the ring buffer when the next timestep starts, so that its ring
+words are written after every ring read of the lines before it and before any line after it reads them (Interface
+Specification, sections 3.4 and 9). Its RTL and flow are those of `91d3988`, and its views and figures come from run 41,
+a clean `make signoff` of that commit (`runs/41_ring_close_layout.rst`). The table gives each release with the runs
+that built it, the sign-off verdict and the main figures.
 
 | Release | Commit | Runs | Sign-off | Power, workload at TT | Placed cells | Setup slack, `func` at SS | Hold slack at FF | Worst port group at SS |
 |---|---|---|---|---|---|---|---|---|
+| 1.2.2 | `beae248` | run 41; no clean repeat | `SIGNOFF PASS`, 29 passed, in `signoff run --record` on run 41's build (29 passed and `rebuilt` failed in run 41 itself, against release 1.2.1's views); `SIGNOFF PASS`, 30 passed, in `signoff run --release` on the same build | 57.51 mW | 61,708 (60,973 without spares) | +9.21 ps | +5.15 ps | `hist_*` 47.20 ps |
 | 1.2.1 | `128ba4f` | run 39, then run 40 on its base database; no clean repeat | `SIGNOFF PASS`, 30 passed, in `signoff run --release` on run 40's build (29 in its `--record` run) | 57.51 mW | 61,629 (60,909 without spares) | +8.63 ps | +2.41 ps | `hist_*` 47.51 ps |
 | 1.2 | `ddb35b6` | run 33 (repeat run 34) | `SIGNOFF PASS`, 30 passed, in run 34 and in `signoff run --release` on its build | 57.54 mW | 61,150 | +12.53 ps | +5.19 ps | `hist_*` 43.8 ps |
 | 1.1 | `3d091e6` | run 25 (repeat run 26) | `SIGNOFF PASS`, 30 passed, in `signoff run --release` on run 25's build and in run 26 | 88.09 mW | 64,184 | +12.60 ps | +4.77 ps | `smp_*` 44.5 ps |
@@ -29,33 +30,42 @@ it, the sign-off verdict and the main figures.
 The goals of `signoff/fdl_unit.toml` are at most 63,000 placed cells and 60.0 mW, with at most 62,000 placed cells
 without the spares (`make check-spares`). Every port group must keep 30 ps of setup slack at SS (`make check-port-slack`),
 and the plan's clock tree at most 30 ps of skew and 300 ps of latest register clock at SS (`make check-clock-tree`).
-Release 1.2.1 gives 25.1 ps and 296.0 ps. In release 1.2.1 `shift` times `scan_en` to every scan enable and clock-gate
-test enable, with 6.10 ns of setup slack at SS, and sign-off counts one timing exception, the case analysis of
-`scan_en` in `func`, where earlier releases counted two.
+Release 1.2.2 gives 25.3 ps and 297.8 ps. From release 1.2.1 `shift` times `scan_en` to every scan enable and
+clock-gate test enable (6.01 ns of setup slack at SS in release 1.2.2), and sign-off counts one timing exception, the
+case analysis of `scan_en` in `func`, where earlier releases counted two.
 
-To rebuild release 1.2.1, check out `128ba4f` and run `make signoff`. Its figures come from run 39's base database
-(a clean build of `b3325b6`) and run 40's ECO round at `f708134`, whose flow inputs equal those of `128ba4f`, but no clean
-build of `128ba4f` itself has been run. The later commits change documents only. To rebuild release 1.2, check out `ddb35b6` and run `make signoff`. To rebuild release 1.1, check
-out `3d091e6`. To rebuild release 1.0, check out `11dbda5`, whose flow and RTL equal those of `34b308a`. Release 1.2 and
+To rebuild release 1.2.2, check out `beae248` and run `make signoff`; its RTL and flow equal those of `91d3988`, which run
+41 built from a clean clone, and the later commits change documents only. Release 1.2.1 and earlier close a timestep
+whose last active line is not processed in an order that can give wrong history currents (Yellowtail-FDL Design Review,
+section 4, and `runs/41_ring_close_layout.rst`). To rebuild release 1.2.1, check out `128ba4f` and run `make signoff`. Release 1.2.1's figures come from run 39's base
+database (a clean build of `b3325b6`) and run 40's ECO round at `f708134`, whose flow inputs equal those of `128ba4f`,
+but no clean build of `128ba4f` itself has been run. To rebuild release 1.2, check out `ddb35b6` and run `make signoff`.
+To rebuild release 1.1, check out `3d091e6`. To rebuild release 1.0, check out `11dbda5`, whose flow and RTL equal those of `34b308a`. Release 1.2 and
 earlier leave the ring words of a timestep without a processed line unwritten, so a later line can read waves of 128
 timesteps before.
 
 What is closed:
 
-- Releases 1.0, 1.1, 1.2 and 1.2.1 are signed off, each with its hand-off views (GDS, LEF, SS and FF Liberty, netlist,
-  SPEF, standalone SDC of each mode) and pin order.
-- The locked testbench passes on release 1.2.1's RTL, `+test=sparse` included, and so do the turnaround bench's six
-  empty-timestep cases, which fail on release 1.2's RTL.
-- The [integration notes](doc/integration.rst) describe release 1.2.1 with the figures of run 40.
+- Releases 1.0, 1.1, 1.2, 1.2.1 and 1.2.2 are signed off (`SIGNOFF PASS`), each with its hand-off views (GDS, LEF, SS
+  and FF Liberty, netlist, SPEF, standalone SDC of each mode) and pin order.
+- The locked testbench passes on release 1.2.2's RTL, and so do the 13 runs of the turnaround bench in sign-off. Its four
+  `+test=order` cases and its random `+test=ring` runs fail on release 1.2.1's RTL.
+- The close of a timestep without its last line was reviewed in three rounds, and the faults that the first two showed
+  were mended before the layout (Yellowtail-FDL Design Review, section 4).
+- The [integration notes](doc/integration.rst) describe release 1.2.2 with the figures of run 41.
 - Releases 1.0, 1.1 and 1.2 were built again from a clean clone with the same figures (runs 21, 26 and 34).
 
 What is open:
 
-- Release 1.2.1 has no clean repeat, and no clean `make signoff` of its commit was run.
+- Lane mutants 0 and 18 survive every bench. At the release bar the locked testbench also misses mutants 14 and 19;
+  mutant 19, a close that acts one cycle late, is caught only by the turnaround bench, and the locked testbench runs no
+  case with that timing at seeds 1 to 12 (Yellowtail-FDL Verification, section 3.3).
+- Release 1.2.2 has no clean repeat, and release 1.2.1 none either.
+- Behind a timestep whose last active line was discarded, the next timestep's first ring read follows the walker's
+  last write by one cycle in the worst case, by the schedule alone; no assertion checks it (Verification, section 6).
 - Run 37's late clock registers (303.0 to 335.1 ps) did not return in run 39, and their cause was not found.
 - The output register `output_beat_q` (0.10 mW) is left ungated, because its enable carries `hist_ready` (Design Plan,
   section 9.8).
-- Lane mutants 0 and 18 of the locked bench's draw survive (Verification, section 5).
 - Release 1.3 (spares and a metal-only ECO stage) waits: the incremental global route that the ECO stage needs for the
   nets a change creates (run 38), both rehearsals on spares and the release build. The ECO stage's targets are not run
   by `make ci` or `make signoff`.
@@ -129,6 +139,6 @@ The other targets are given below.
 | `make ir-picture IR_RUN=build/signoff/NAME/ir` | IR-drop map of a sign-off run |
 | `make bumps` | IR feed points of the grid |
 
-A full `make signoff NUM_CORES=8` from a clean clone took 2 h 38 min in run 39 and 2 h 44 min in run 34. Detailed routing runs on 14 threads
-whatever `NUM_CORES` is, and took 1 h 21 min at 28.4 GB in run 33.
-The build times of every release's runs are given in section 7 of the [release history](runs/releases.rst).
+A full `make signoff NUM_CORES=8` from a clean clone took 3 h 02 min in run 41 and 2 h 38 min in run 39. Detailed
+routing runs on 14 threads whatever `NUM_CORES` is, and took 1 h 33 min at 34.5 GB in run 41. The build times of every
+release's runs are given in section 8 of the [release history](runs/releases.rst).
