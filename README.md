@@ -37,11 +37,11 @@ case analysis of `scan_en` in `func`, where earlier releases counted two.
 To rebuild release 1.2.2, check out `beae248` and run `make signoff`; its RTL and flow equal those of `91d3988`, which run
 41 built from a clean clone, and the later commits change documents only. Release 1.2.1 and earlier close a timestep
 whose last active line is not processed in an order that can give wrong history currents (Yellowtail-FDL Design Review,
-section 4, and `runs/41_ring_close_layout.rst`). To rebuild release 1.2.1, check out `128ba4f` and run `make signoff`. Release 1.2.1's figures come from run 39's base
-database (a clean build of `b3325b6`) and run 40's ECO round at `f708134`, whose flow inputs equal those of `128ba4f`,
-but no clean build of `128ba4f` itself has been run. To rebuild release 1.2, check out `ddb35b6` and run `make signoff`.
-To rebuild release 1.1, check out `3d091e6`. To rebuild release 1.0, check out `11dbda5`, whose flow and RTL equal those of `34b308a`. Release 1.2 and
-earlier leave the ring words of a timestep without a processed line unwritten, so a later line can read waves of 128
+section 4, and `runs/41_ring_close_layout.rst`). To rebuild release 1.2.1, check out `128ba4f` and run `make signoff`.
+Release 1.2.1's figures come from run 39's base database (a clean build of `b3325b6`) and run 40's ECO round at
+`f708134`, whose flow inputs equal those of `128ba4f`, but no clean build of `128ba4f` itself has been run. To rebuild
+release 1.2, check out `ddb35b6` and run `make signoff`. To rebuild release 1.1, check out `3d091e6`. To rebuild release
+1.0, check out `11dbda5`, whose flow and RTL equal those of `34b308a`. Release 1.2 and earlier leave the ring words of a timestep without a processed line unwritten, so a later line can read waves of 128
 timesteps before.
 
 What is closed:
@@ -64,6 +64,8 @@ What is open:
 - Behind a timestep whose last active line was discarded, the next timestep's first ring read follows the walker's
   last write by one cycle in the worst case, by the schedule alone; no assertion checks it (Verification, section 6).
 - Run 37's late clock registers (303.0 to 335.1 ps) did not return in run 39, and their cause was not found.
+- The worst clock pin slew at TT rose from 22.7 ps in run 40 to 40.0 ps in run 41 (at `u_bcast_pipe.stage2_valid_q`,
+  bar 60 ps), and the cause was not looked into.
 - The output register `output_beat_q` (0.10 mW) is left ungated, because its enable carries `hist_ready` (Design Plan,
   section 9.8).
 - Release 1.3 (spares and a metal-only ECO stage) waits: the incremental global route that the ECO stage needs for the
